@@ -1,0 +1,84 @@
+// 512x64 single-port SRAM with its read register, BIST compare and test-mode idle hold.
+// Read data appears on rdata two cycles after the cycle in which the read is presented.
+// In scan shift and capture the macro is kept idle by idle_q, a register that follows
+// test_mode; a case-analysis constant on A_MEN would disable the macro's timing arcs.
+module ipp_sram_512x64 (
+    input  wire        clk,
+    input  wire        test_mode,
+    input  wire        scan_en,
+
+    input  wire        men,
+    input  wire        wen,
+    input  wire        ren,
+    input  wire [8:0]  addr,
+    input  wire [63:0] wdata,
+    input  wire [63:0] wmask,
+    output wire [63:0] rdata,
+
+    input  wire        bist_en,
+    input  wire        bist_men,
+    input  wire        bist_wen,
+    input  wire        bist_ren,
+    input  wire [8:0]  bist_addr,
+    input  wire        bist_data,
+    input  wire        bist_compare,
+    input  wire        bist_expect,
+    output wire        bist_error
+);
+
+    reg         idle_q;
+    reg         read_done_q;
+    reg  [63:0] rdata_q;
+    reg         error_q;
+    wire [63:0] macro_dout;
+    wire        read_clk;
+
+    // idle hold, kept out of the scan chains
+    always @(posedge clk)
+        idle_q <= test_mode;
+
+    always @(posedge clk)
+        read_done_q <= (men & ren & ~bist_en) | (bist_en & bist_men & bist_ren);
+
+    ipp_clock_gate u_read_gate (
+        .clk(clk),
+        .enable(read_done_q),
+        .test_enable(scan_en),
+        .gated_clk(read_clk)
+    );
+
+    always @(posedge read_clk)
+        rdata_q <= macro_dout;
+
+    always @(posedge clk)
+        error_q <= bist_compare & (|(rdata_q ^ {64{bist_expect}}));
+
+    RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
+        .A_CLK(clk),
+        .A_MEN(men & ~idle_q),
+        .A_WEN(wen),
+        .A_REN(ren),
+        .A_ADDR(addr),
+        .A_DIN(wdata),
+        .A_DLY(1'b1),
+        .A_DOUT(macro_dout),
+        .A_BM(wmask),
+        .A_BIST_CLK(clk),
+        .A_BIST_EN(bist_en & ~idle_q),
+        .A_BIST_MEN(bist_men & ~idle_q),
+        .A_BIST_WEN(bist_wen),
+        .A_BIST_REN(bist_ren),
+        .A_BIST_ADDR(bist_addr),
+        .A_BIST_DIN({64{bist_data}}),
+        .A_BIST_BM({64{1'b1}})
+    );
+
+    assign rdata = rdata_q;
+    assign bist_error = error_q;
+
+    // no macro access in the test modes
+    always @(posedge clk)
+        if (idle_q)
+            assert ((men & ~idle_q) == 1'b0 && (bist_en & ~idle_q) == 1'b0);
+
+endmodule
