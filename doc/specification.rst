@@ -198,6 +198,37 @@ whose entry holds the next slot [7:0] and that slot's routing tag [13:8]. Becaus
 the link entry carries the tag of the slot that it points at, the next head's
 tag is known two cycles after a dequeue without reading the cell store.
 
+Link memory access. Q has one port, and a read's data is in the wrapper's
+register two cycles after it is presented. In each cycle at most one operation
+uses the port, in this order of priority:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Access
+     - Effect
+   * - dequeue of class c (from a grant)
+     - read Q[head c], unless head c = tail c
+     - the class's head is unknown (``head_valid`` low) until the read returns, then head c and its tag come from the entry; with head c = tail c the list becomes empty without a read
+   * - enqueue of slot s with tag t to class c
+     - write Q[tail c] = {t, s}, unless the list is empty
+     - tail c = s; an empty list takes s as head and tail, with head tag t, without a write
+   * - release of slot s
+     - write Q[free tail] = s, unless the free list is empty
+     - free tail = s; an empty free list takes s as head and tail
+   * - allocation (``free_take``)
+     - read Q[free head], unless free head = free tail
+     - ``free_valid`` is low until the read returns
+
+A lower operation waits while a higher one uses the port (its ready is low in
+that cycle). Where a dequeue or an allocation empties a list in the same cycle
+as an enqueue or a release to that list, the arriving slot becomes head and tail
+directly. A read never sees a write that is still waiting, because an enqueue or
+release is accepted only in the cycle in which it writes. After reset and after
+each memory test, Q[i] = i + 1 is written for every slot, the free list runs
+from slot 0 to slot 255, and every class list is empty.
+
 ``ipp_fabric_tx`` requests in cycle 0 of the cell time, following the class rule
 of the interface document, and remembers the class and slot that it requested.
 On a grant it dequeues that class, reads the seven words of the slot in cycles
