@@ -1,0 +1,44 @@
+# Sign-off of the ipp block. The variant selects the workload whose activity
+# gives power and static IR drop: func (full-rate multicast) or shift (random
+# scan patterns).
+include = ["signoff/ipp.limits.toml", "signoff/ipp_$variant.toml"]
+name = "ipp-$variant"
+design = "design.json"
+
+# aclk is core_clk divided by two in the chip's clock generator; the scan
+# clocks share one source and differ only in their staggered edges.
+related_clocks = [["core_clk", "aclk"], ["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
+
+[vars]
+variant = "func"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/ipp/base/1_synth.v"
+odb = "build/flow/results/ihp-sg13g2/ipp/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/ipp/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+# Modes
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ipp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ipp_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/ipp_capture.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains, lockup latches and test clock muxes are added after global placement"

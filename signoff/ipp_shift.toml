@@ -1,0 +1,4 @@
+# Shift workload: random patterns on the four staggered scan clocks
+[power]
+mode = "shift"
+workload = "test=shift"
