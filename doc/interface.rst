@@ -105,8 +105,11 @@ it holds a marked byte, and the block is aligned once all four lanes hold a
 marked byte at their heads. From then on a word is passed on whenever all four
 lanes hold a byte. A word whose four bytes do not agree in their marker flags, or
 a lane buffer overflow, is an alignment error: the error is counted
-(``CNT_ALIGN_ERR``) and alignment starts again. A skew of up to 6 line clocks is
-always absorbed; a skew of 8 or more overflows a lane buffer and never aligns.
+(``CNT_ALIGN_ERR``) and alignment starts again. On an error the four lane
+buffers are emptied, the word in question is lost, and each lane waits for its
+next marked byte. Cell delineation is not reset by an alignment error. A skew of
+up to 6 line clocks is always absorbed; a skew of 8 or more overflows a lane
+buffer and never aligns.
 
 Cell delineation
 ~~~~~~~~~~~~~~~~
@@ -116,9 +119,13 @@ format (VPI 12 bits, VCI 16 bits, PT 3 bits, CLP 1 bit). Delineation follows
 ITU-T I.432.1, section "Cell delineation algorithm", with ALPHA = 7 and DELTA = 6:
 
 * HUNT: every byte position is checked. A correct HEC moves to PRESYNC at that
-  position. The first position of a word (lowest byte offset) wins.
-* PRESYNC: DELTA = 6 consecutive correct HECs at the expected positions move to
-  SYNC; an incorrect HEC returns to HUNT.
+  position. The first position of a word (lowest byte offset) wins. After a
+  return to HUNT, the search starts with the headers that begin in the word
+  holding the failed HEC byte, so the failed position is not checked again.
+* PRESYNC: DELTA = 6 consecutive correct HECs at the expected positions, after
+  the one found in HUNT, move to SYNC; an incorrect HEC returns to HUNT. The cell
+  whose HEC completes PRESYNC is not passed on, so the first cell passed is the
+  eighth counted from the one found in HUNT.
 * SYNC: ALPHA = 7 consecutive incorrect HECs return to HUNT, which is counted as
   a loss of delineation (``CNT_SYNC_LOSS``) and raises ``IRQ_STATUS.sync_loss``.
 
@@ -127,7 +134,10 @@ The HEC is the CRC-8 of the four header bytes (generator x^8 + x^2 + x + 1) with
 single-bit header error is corrected, the cell is kept and counted
 (``CNT_HEC_CORR``), and the receiver changes to detection mode. In detection mode
 and for any multi-bit error, a cell with an incorrect HEC is discarded and counted
-(``CNT_HEC_DISC``). A correct HEC returns to correction mode.
+(``CNT_HEC_DISC``). Any incorrect HEC in correction mode, corrected or not,
+changes to detection mode, and a correct HEC returns to correction mode. A
+corrected header still counts as an incorrect HEC towards ALPHA, and its cell
+is counted in ``CNT_RX_CELLS`` like any other.
 
 The 48-byte payload of every cell is descrambled with the self-synchronizing
 x^43 + 1 descrambler of I.432.1: output bit n is input bit n added to input bit
@@ -181,7 +191,8 @@ and the egress port in bits [3:0]. The class is chosen as follows. Search the
 classes from a start class upwards, wrapping after class 3, and take the first
 that is not empty. The start class is 0 after reset and after each granted
 request. After a request for class c lapses, the start class becomes c + 1
-(modulo 4), so a class whose head is blocked cannot hold back the others.
+(modulo 4), so a class whose head is blocked cannot hold back the others. A
+cell time without a request leaves the start class as it is.
 
 Grants. The fabric answers a request with a one-cycle ``fab_grant`` in cycles 10
 to 13 of the same cell time (10 to 13 cycles after ``fab_req``), or not at all.
@@ -193,7 +204,9 @@ and have no other effect.
 Cells. The requested cell is the one sent on its grant, even if a cell of a
 better class has arrived since. With ``fab_grant`` high in cycle g, the cell's 14
 words are on ``fab_slice`` in cycles g + 4 to g + 17, and ``fab_soc`` is 4'b1111 in
-cycle g + 4 only. Outside a cell, ``fab_slice`` and ``fab_soc`` are 0. The words are:
+cycle g + 4 only. Outside a cell, ``fab_slice`` and ``fab_soc`` are 0. Each word
+is on ``fab_slice`` as it stands, so bits [31:24] (plane 3) carry its first byte
+in network order and bits [7:0] (plane 0) its last. The words are:
 
 .. list-table::
    :header-rows: 1
@@ -271,7 +284,7 @@ Register map
      - ``TABLE_ADDR``
      - RW
      - 0
-     - [8:0] entry index; [11:9] table: 0 to 3 lookup way 0 to 3, 4 copy list
+     - [8:0] entry index; [11:9] table: 0 to 3 lookup way 0 to 3, 4 copy list; 5 to 7 select no table, where a write changes nothing and a read returns 0
    * - 0x024
      - ``TABLE_DATA_LO``
      - RW
@@ -286,12 +299,12 @@ Register map
      - ``TABLE_CMD``
      - WO
      - 0
-     - [0] write the entry from the data registers; [1] read the entry into the data registers. Writing both bits does the write.
+     - [0] write the entry from the data registers; [1] read the entry into the data registers. Writing both bits does the write. Reads 0.
    * - 0x030
      - ``MC_COUNT``
      - RO
      - 0
-     - [8:0] slots holding multicast cells of generation 0; [24:16] of generation 1
+     - [8:0] slots holding multicast cells of generation 0; [24:16] of generation 1. A slot counts from the enqueue of its first copy until its last copy has been sent.
    * - 0x100
      - ``CNT_RX_CELLS``
      - RO
@@ -377,7 +390,9 @@ Lookup entry (tables 0 to 3):
 The set of a key is the exclusive OR of its bits [8:0], [17:9], [26:18] and bit
 27 (in bit 0 of the result), where the key is VPI followed by VCI (VCI in bits
 [15:0]). A cell is looked up in the four ways of its set; the first valid way,
-counting from way 0, whose key matches is used. A miss discards the cell.
+counting from way 0, whose key matches is used. A miss discards the cell. A
+cell that finds the free list empty is dropped without a lookup and counted in
+``CNT_NO_SLOT`` only.
 
 Copy-list entry (table 4):
 
@@ -453,8 +468,12 @@ Modes are ``func`` (``test_mode`` 0, ``scan_en`` 0), ``shift`` (both 1) and
 and the internal resets are released. Modes change only with all clocks stopped.
 
 The memory test waits until the datapath is idle: no new cell is taken from the
-ingress FIFO, no new request is made, and a granted cell is sent to the end. It
+ingress FIFO, no new request is made, and a granted cell is sent to the end. A
+request made before the test was asked for is still served if its grant comes in
+the window. ``mbist_done`` and ``mbist_fail`` fall when a test starts. It
 then runs March C- over all ten SRAMs together and sets ``mbist_done``, with
 ``mbist_fail`` if any read differed. Afterwards the datapath starts again as after
 a core reset: the queues are empty, the free list is rebuilt and every lookup
-entry reads as invalid. Counters and registers keep their values.
+entry reads as invalid. March C- ends on zeros, so every copy-list entry reads 0
+too, and ``MC_COUNT`` reads 0 because no slot holds a cell. Counters and
+registers keep their values.
