@@ -152,10 +152,16 @@ A cell arrives as 13 words: header, then 12 payload words. ``ipp_lookup`` takes
 a slot from the free list at the first word, hashes the key to a set and reads
 the four ways in the next cycle. The read data is registered at the macro pins,
 and the compare and way select finish in the following cycle. Meanwhile the
-payload goes into the cell store as six 64-bit words (words 1 to 6 of the slot,
-two line words each). On a hit the lookup passes the slot, its entry and the
-arriving PT and CLP bits to the enqueue port of ``ipp_multicast``. On a miss, or
-when the FIFO is flushed, the slot is kept and used for the next cell.
+payload goes into the cell store as six 64-bit words (words 1 to 6 of the slot).
+Store word k holds line word 2k - 1 in bits [63:32] and line word 2k in bits
+[31:0]. On a hit the lookup passes the slot, its entry and the arriving PT and
+CLP bits to the enqueue port of ``ipp_multicast``, but only once the last payload
+word has been written, so a cell that a flush cuts short never reaches a queue.
+On a miss, or when the FIFO is flushed, the slot is kept and used for the next
+cell. A cell whose first word finds no kept slot and ``free_valid`` low is
+dropped whole without a lookup (``ev_no_slot``). An allocation read ends within a
+few cycles, and the next first word comes at least 13 cycles after a take, so
+``free_valid`` low at that point means that the free list is empty.
 
 The enqueue port serves the recycling buffer first and new arrivals second. For a
 unicast cell it writes word 0 of the slot and links the slot into the list of
