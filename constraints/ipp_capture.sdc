@@ -1,0 +1,3 @@
+# Catfish-IPP constraints, capture mode
+set ipp_mode capture
+source constraints/ipp_common.tcl

@@ -1,0 +1,3 @@
+# Catfish-IPP constraints, func mode
+set ipp_mode func
+source constraints/ipp_common.tcl

@@ -1,0 +1,64 @@
+# Scan flop replacement, run on the floorplan before the power grid
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+if {$scan_enable eq "NULL"} {
+    utl::error FLW 901 "scan_en drives nothing, so no scan flop can be enabled"
+}
+
+# The wrapper's idle register keeps its macro idle in the test modes, and
+# would lose that hold if it shifted, so it stays a plain flop.
+set keep_out {*/idle_q* *.idle_q* idle_q*}
+
+set replaced 0
+set kept {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock]} continue
+    set name [$master getName]
+    if {![regexp {^sg13g2_df} $name]} continue
+    set twin [$db findMaster [regsub {^sg13g2_df} $name sg13g2_sdf]]
+    if {$twin eq "NULL"} {
+        utl::error FLW 902 "[$inst getName] ($name) has no scan twin"
+    }
+    set inst_name [$inst getName]
+    set excluded 0
+    foreach pattern $keep_out {
+        if {[string match $pattern $inst_name]} { set excluded 1 }
+    }
+    if {$excluded} {
+        lappend kept $inst_name
+        continue
+    }
+
+    # Same pins on the twin, SCE on scan_en
+    set scan_inst [odb::dbInst_create $block $twin "${inst_name}_scan"]
+    $scan_inst setLocationOrient [$inst getOrient]
+    lassign [$inst getLocation] x y
+    $scan_inst setLocation $x $y
+    $scan_inst setPlacementStatus [$inst getPlacementStatus]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        [$scan_inst findITerm [[$iterm getMTerm] getName]] connect $net
+    }
+    [$scan_inst findITerm SCE] connect $scan_enable
+
+    # SCD holds Q until the chains are stitched after placement, which keeps
+    # a huge tie net out of global placement.
+    set q [$scan_inst findITerm Q]
+    if {[$q getNet] eq "NULL"} {
+        $q connect [odb::dbNet_create $block "${inst_name}_q"]
+    }
+    [$scan_inst findITerm SCD] connect [$q getNet]
+
+    odb::dbInst_destroy $inst
+    $scan_inst rename $inst_name
+    incr replaced
+}
+
+utl::info FLW 903 "scan replace: $replaced flops replaced, [llength $kept] kept out of the chains"
+foreach name $kept {
+    utl::info FLW 904 "  kept out: $name"
+}
