@@ -225,15 +225,24 @@ uses the port, in this order of priority:
      - free tail = s; an empty free list takes s as head and tail
    * - allocation (``free_take``)
      - read Q[free head], unless free head = free tail
-     - ``free_valid`` is low until the read returns
+     - ``free_valid`` is low until the read returns; the take itself is never refused
 
 A lower operation waits while a higher one uses the port (its ready is low in
-that cycle). Where a dequeue or an allocation empties a list in the same cycle
-as an enqueue or a release to that list, the arriving slot becomes head and tail
-directly. A read never sees a write that is still waiting, because an enqueue or
-release is accepted only in the cycle in which it writes. After reset and after
-each memory test, Q[i] = i + 1 is written for every slot, the free list runs
-from slot 0 to slot 255, and every class list is empty.
+that cycle). The allocation is the exception, because the lookup reads
+``free_valid`` low as an empty free list and so cannot be refused. Its read is
+made in the cycle of ``free_take`` if the port is free, and otherwise in the next
+cycle without a dequeue, ahead of any enqueue or release. A read left behind
+enqueues could find the taken slot already queued with another slot linked
+behind it, which rewrites the entry and loses the rest of the free list. A
+dequeue's read is never delayed, so the class's head is known again three cycles
+after the dequeue, in time for the next request. ``deq_valid`` is given only for
+a class whose ``head_valid`` is high. Where a dequeue or an allocation empties a
+list in the same cycle as an enqueue or a release to that list, the arriving
+slot becomes head and tail directly. A read never sees a write that is still
+waiting, because an enqueue or release is accepted only in the cycle in which it
+writes. After reset and after each memory test, Q[i] = i + 1 is written for
+every slot, the free list runs from slot 0 to slot 255, and every class list is
+empty.
 
 ``ipp_fabric_tx`` requests in cycle 0 of the cell time, following the class rule
 of the interface document, and remembers the class and slot that it requested.
