@@ -1,0 +1,251 @@
+Scan architecture
+=================
+
+The block has full scan with staggered shift. Every register but the SRAM idle
+registers is a scan flop, and the registers are split into four shift groups
+along the long axis of the die. Group g shifts and captures on its own clock,
+``scan_clk[g]``, which rises 10·g ns after group 0, so at most a quarter of the
+flops switch on any edge in either test mode. Each group holds two of the eight
+chains.
+
+Scan goes in at two points of the flow. ``flow/scan_replace.tcl`` swaps the
+flops for their scan twins at the end of the floorplan, ahead of the power grid,
+because OpenROAD's own ``scan_replace`` crashes on IHP once the grid exists.
+``flow/scan_insert.tcl`` runs after global placement, when the register
+positions are known. It cuts the groups, puts a test clock mux at the root of
+every branch, stitches the chains with their lockup latches, legalizes, and
+writes the chain and shift-group description. We do not use
+``execute_dft_plan``, because it adds no lockup latches and mixes clock domains
+within a chain.
+
+Scan flops
+----------
+
+Every ``sg13g2_df*`` flop becomes the ``sg13g2_sdf*`` cell of the same drive
+(``sg13g2_dfrbpq_1`` becomes ``sg13g2_sdfrbpq_1``, ``sg13g2_dfrbp_1`` becomes
+``sg13g2_sdfrbp_1``, and so on). SCE goes to ``scan_en``. Until the chains are
+stitched, SCD is tied to the flop's own Q, which keeps a tie net with thousands
+of loads out of global placement.
+
+The ``idle_q`` register of each SRAM wrapper stays a plain flop and is on no
+chain. It follows ``test_mode`` and holds the macro idle in shift and capture,
+and it would lose that hold if it shifted random data. It is still clocked by
+its group's scan clock in the test modes, so it loads the 1 on the first edge.
+Synchronizers and reset synchronizers are scanned like any other register.
+
+Shift groups
+------------
+
+The scan flops are sorted by the x of their centres and cut into four runs of
+equal count, so the group sizes differ by one flop at most. A group is therefore
+a contiguous strip of the die, narrow where the flops are dense. The cut is by
+count rather than by width because the west column alone holds about a quarter
+of the flops (design review, R11).
+
+A clock gate whose registers fall on both sides of a cut gets a clone, named
+after it with ``_group<g>`` added, which takes the registers on the smaller side.
+The clone shares the gate's enable and test enable. After this, every clock
+gate drives registers of one group only. SRAM clock pins and the idle registers
+join the group whose strip holds them.
+
+Test clock muxes
+----------------
+
+For every group and every functional clock that has registers in the group, the
+step places one ``sg13g2_mux2_2`` at the root of that group's branch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Connection
+   * - A0
+     - the functional clock (``core_clk``, ``line_clk`` or ``aclk``)
+   * - A1
+     - ``scan_clk[g]``
+   * - S
+     - ``test_mode``
+   * - X
+     - the branch net ``test_clock_<clock>_<g>``: the group's clock gates,
+       ungated registers and, on ``core_clk``, its SRAM clock pins
+
+The mux is named ``u_test_clock_mux_<clock>_<g>`` and is placed at the centre
+of its sinks. The clock tree is built below it, so a group's tree is the same in
+every mode and only its root changes. With three clocks and four groups there
+are at most twelve muxes.
+
+Chains
+------
+
+Chain c belongs to group c / 2 and runs from ``scan_in[c]`` to ``scan_out[c]``.
+Within a group the flops are ordered by clock domain, first ``line_clk``, then
+``core_clk``, then ``aclk``, and within a domain along a serpentine of 40 µm
+bands (west to east in even bands, east to west in odd ones). Each domain's run
+is split in half between the group's two chains, so the two chains differ by one
+flop at most, and every chain ends in ``core_clk`` or ``aclk``.
+
+The order is chosen for timing in ``func``, where SCD paths are timed too. A hop
+from ``line_clk`` to ``core_clk`` falls under the crossing bound, a hop from
+``core_clk`` to ``aclk`` is an ordinary synchronous path, and ``scan_out`` is
+budgeted against ``core_clk``. A direct hop from ``line_clk`` to ``aclk`` never
+occurs, because every group has ``core_clk`` flops.
+
+A synchronizer stage other than the last must feed only the next stage. The step
+therefore never ends a chain on such a stage, nor puts one in front of a lockup
+latch. Where the order would do so, the stage swaps places with the nearest
+earlier flop of the same domain. Stages are found by name: a register
+``stage[k]`` under an instance whose name contains ``sync``, with k below the
+highest index of that instance.
+
+Each ``scan_in[c]`` gets a ``sg13g2_buf_2`` (``u_scan_in_buffer_<c>``) unless
+port buffering already gave it one. In the RTL ``scan_out`` is tied low. The
+step connects the chain's last Q to the port buffer in place of the tie, and
+removes the tie cell.
+
+Lockup latches
+--------------
+
+Where two neighbours in a chain sit on different clock trees, that is in
+different domains of one group, a ``sg13g2_dllrq_1`` is placed between them
+(``u_scan_lockup_<c>_<k>``). Its D takes the launching flop's Q and its GATE_N
+the launching flop's clock pin net. RESET_B is tied high by a ``sg13g2_tiehi``
+of its own (``u_scan_lockup_<c>_<k>_tie``).
+
+The latch is transparent while the launching clock is low. A bit shifted out on
+a rising edge therefore reaches the next flop half a period later, 20 ns at
+25 MHz, and the two trees may differ in latency by nearly that much before hold
+fails. Within one tree, chain hops are plain Q to SCD connections, and hold on
+them is repaired in the flow.
+
+Constraints
+-----------
+
+The sign-off reads one SDC per mode from the project root, and the flow reads
+its own. All four set ``ipp_mode`` and source ``constraints/ipp_common.tcl``,
+which is arranged by clock and interface.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``ipp_func.sdc``
+     - ``func``
+     - 0
+     - 0
+     - ``core_clk``, ``line_clk``, ``aclk``; scan clock pins held at 0
+   * - ``ipp_shift.sdc``
+     - ``shift``
+     - 1
+     - 1
+     - ``scan_clk0`` to ``scan_clk3``; functional clock pins held at 0
+   * - ``ipp_capture.sdc``
+     - ``capture``
+     - 1
+     - 0
+     - ``scan_clk0`` to ``scan_clk3``; functional clock pins held at 0
+   * - ``ipp_flow.sdc``
+     - flow
+     - free
+     - free
+     - all seven, functional and scan clocks logically exclusive
+
+In the flow, ``test_mode`` and ``scan_en`` are not held, so repair sees the D
+and SCD paths of both settings. They change only with all clocks stopped, and
+the flow bounds them by 20 ns without hold. ORFS copies the flow SDC into its
+results folder before reading it, so it finds ``ipp_common.tcl`` through the
+design configuration's folder.
+
+The scan clocks have a period of 40 ns. ``scan_clk<g>`` rises at 10·g ns and
+falls at 10·g + 20 ns, and all four are timed as related clocks. Their setup
+uncertainty is 3% of the period (1.2 ns) and their hold uncertainty 50 ps, as
+for the functional clocks. In both test modes the ports have budgets of our own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``scan_in[c]``, ``scan_out[c]``
+     - ``scan_clk[c / 2]``
+     - 0 to 5.0 ns
+     - 0 to 5.0 ns
+   * - lanes, ``fab_*``, ``axi_*``, ``irq``, ``mbist_done``, ``mbist_fail``
+     - ``scan_clk0``
+     - 0 to 5.0 ns
+     - 0 to 5.0 ns
+
+In ``func``, ``scan_in`` and ``scan_out`` (whose last flop toggles with the
+logic), ``mbist_done`` and ``mbist_fail`` have 0 to 4.0 ns against ``core_clk``.
+All delays count from the mean clock arrival at the registers
+(``at_mean_arrival``).
+
+The resets and ``mbist_start`` are asynchronous in every mode. They are bounded
+by one core period (8.5734 ns) with ``set_max_delay -ignore_clock_latency``, and
+their hold is not checked. The paths between ``line_clk`` and ``core_clk`` are
+bounded the same way in both directions. One core period is the period of the
+faster clock, so the bits of a Gray pointer never skew by a full period of
+either clock, and the FIFO words settle long before the four-stage pointer
+synchronizer lets the core read them. The bound also covers the scan hops from
+``line_clk`` flops through their lockup latches. No clock groups are used
+outside the flow.
+
+Chain and shift-group description
+---------------------------------
+
+``flow/scan_insert.tcl`` writes the description to ``ipp_scan.txt`` in the
+flow's results folder (``build/flow/results/ihp-sg13g2/ipp/base``), or to
+``$SCAN_DESCRIPTION`` if that is set. The hand-off delivers that file as it is.
+
+It is plain text, one record per line, with fields separated by blanks. Lines
+starting with ``#`` are comments. Instance names are those of the database, with
+its escapes (``u_way1.rdata_q\[22\]$_DFF_P_``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Fields
+   * - ``design``
+     - top module
+   * - ``flops``
+     - number of scan flops
+   * - ``group``
+     - group, scan clock port, west and east edge of the strip (µm), scan flops
+   * - ``mux``
+     - group, functional clock, test clock mux instance
+   * - ``macro``
+     - group, SRAM instance whose clock pins are on that group's ``core_clk`` branch
+   * - ``hold``
+     - group, register kept off the chains
+   * - ``chain``
+     - chain, group, scan-in port, scan-out port, length in flops, lockup latches
+   * - ``cell``
+     - chain, position from scan-in, ``flop`` or ``latch``, instance, clock domain
+
+For example, ``cell 1 211 latch u_scan_lockup_1_0 line_clk`` says that the
+212th cell of chain 1 is a lockup latch clocked with ``line_clk``'s tree. A
+chain's length counts its flops only, since a lockup latch adds no shift cycle.
+
+Checks
+------
+
+``make check-scan`` runs ``scripts/check_scan.tcl`` on the placed database and
+its description (``SCAN_DB`` and ``SCAN_DESCRIPTION`` select others, for example
+the routed database). It fails when any of these does not hold:
+
+* eight chains, chain c in group c / 2, between ``scan_in[c]`` and ``scan_out[c]``;
+* the longest chain at most 2% longer than the shortest;
+* every scan flop of the database on exactly one chain, and no ``idle_q`` register scanned;
+* every group within 1% of a quarter of the scan flops;
+* each SCD, lockup latch and ``scan_out`` driven by the cell before it, through
+  buffers and delay cells, each SCE on ``scan_en``, and each flop and SRAM clock
+  pin on its group's test clock mux;
+* a lockup latch, clocked by the launching tree, wherever a chain changes tree;
+* no chain ending on a synchronizer stage other than the last, found by name
+  and by a D input from another clock domain, nor in ``line_clk``.
