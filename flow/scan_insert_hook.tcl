@@ -1,0 +1,13 @@
+# Scan chains, test clock muxes and lockup latches, after global placement
+
+set scan_script [file join [file dirname [info script]] scan_insert.tcl]
+if { !$::env(IPP_SCAN) } {
+  utl::warn FLW 732 "SCAN=0: this run has no scan chains and is a trial only."
+} elseif { ![file exists $scan_script] } {
+  utl::error FLW 733 "$scan_script is missing. Run with SCAN=0 for a trial without scan."
+} else {
+  source $scan_script
+}
+
+# Supply pins of the cells that placement and scan added
+global_connect

@@ -1,0 +1,295 @@
+# Floorplan targets on the placed block and the flow's settings
+# Usage (ORFS environment): make run RUN_SCRIPT=scripts/check_floorplan.tcl IPP_ODB=<placed odb>
+
+read_db $::env(IPP_ODB)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set halo [expr { round([lindex $::env(MACRO_PLACE_HALO) 0] * $dbu) }]
+set failures {}
+
+proc um { value } {
+  return [format %.2f [expr { $value / double([[ord::get_db_block] getDbUnitsPerMicron]) }]]
+}
+
+proc overlap_area { first second } {
+  set dx [expr { min([$first xMax], [$second xMax]) - max([$first xMin], [$second xMin]) }]
+  set dy [expr { min([$first yMax], [$second yMax]) - max([$first yMin], [$second yMin]) }]
+  return [expr { $dx > 0 && $dy > 0 ? double($dx) * $dy : 0.0 }]
+}
+
+# Outline
+set ratio [expr { double([$die dx]) / [$die dy] }]
+if { abs($ratio - $::env(IPP_ASPECT_RATIO)) > 0.005 * $::env(IPP_ASPECT_RATIO) } {
+  lappend failures [format "outline is %.3f:1, not %s:1" $ratio $::env(IPP_ASPECT_RATIO)]
+}
+
+# Macros by role
+set roles {
+  M  u_multicast.u_copy_list.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist west 1
+  L0 u_lookup.u_way0.u_macro         RM_IHPSG13_1P_512x64_c2_bm_bist west 2
+  L1 u_lookup.u_way1.u_macro         RM_IHPSG13_1P_512x64_c2_bm_bist west 3
+  L2 u_lookup.u_way2.u_macro         RM_IHPSG13_1P_512x64_c2_bm_bist west 4
+  L3 u_lookup.u_way3.u_macro         RM_IHPSG13_1P_512x64_c2_bm_bist west 5
+  Q  u_queue_manager.u_link.u_macro  RM_IHPSG13_1P_256x16_c2_bm_bist east 1
+  C0 u_cell_store.u_bank0.u_macro    RM_IHPSG13_1P_512x64_c2_bm_bist east 2
+  C1 u_cell_store.u_bank1.u_macro    RM_IHPSG13_1P_512x64_c2_bm_bist east 3
+  C2 u_cell_store.u_bank2.u_macro    RM_IHPSG13_1P_512x64_c2_bm_bist east 4
+  C3 u_cell_store.u_bank3.u_macro    RM_IHPSG13_1P_512x64_c2_bm_bist east 5
+}
+set macro_area 0.0
+set macro_count 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] eq "BLOCK" } {
+    incr macro_count
+    set macro_area [expr { $macro_area + [overlap_area [$inst getBBox] $core] }]
+  }
+}
+if { $macro_count != 10 } {
+  lappend failures "$macro_count macros, expected 10"
+}
+foreach {role name master column row} $roles {
+  set inst [$block findInst $name]
+  if { $inst eq "NULL" || [[$inst getMaster] getName] ne $master } {
+    lappend failures "macro $role ($name, $master) is missing"
+    continue
+  }
+  set box($role) [$inst getBBox]
+  set expected [expr { $row % 2 == 0 ? "MX" : "R0" }]
+  if { [$inst getOrient] ne $expected } {
+    lappend failures "macro $role is [$inst getOrient], expected $expected"
+  }
+  set in_west [expr { [$box($role) xMax] < ([$core xMin] + [$core xMax]) / 2 }]
+  if { $in_west != ($column eq "west") } {
+    lappend failures "macro $role is not in the $column column"
+  }
+}
+if { [llength $failures] == 0 } {
+  # Columns and the row stack
+  foreach column {{M L0 L1 L2 L3} {Q C0 C1 C2 C3}} {
+    set x [$box([lindex $column 0]) xMin]
+    foreach role $column {
+      if { [$box($role) xMin] != $x } {
+        lappend failures "macro $role is not aligned with its column"
+      }
+    }
+  }
+  # Q is lower than the others, so the space over it holds logic.
+  foreach {lower upper kind} {M L0 back L0 L1 pins L1 L2 back L2 L3 pins Q C0 over C0 C1 pins C1 C2 back C2 C3 pins} {
+    set gap [expr { [$box($upper) yMin] - [$box($lower) yMax] }]
+    if { $gap <= 0 || ($kind eq "back" && $gap > 2 * $halo) } {
+      lappend failures "back-to-back gap [um $gap] um between $lower and $upper"
+    }
+    if { $kind eq "pins" && $gap < 60 * $dbu } {
+      lappend failures "channel of [um $gap] um between $lower and $upper, under 60 um"
+    }
+  }
+  foreach role {M Q} {
+    if { [$box($role) yMin] - [$core yMin] < 60 * $dbu } {
+      lappend failures "south band under $role is [um [expr { [$box($role) yMin] - [$core yMin] }]] um, under 60 um"
+    }
+  }
+}
+
+# Keep-outs
+# No row may enter a macro's halo. Globally placed cells are not yet on rows,
+# and legalization keeps them on rows, so the rows are what is checked.
+set keepouts {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] eq "BLOCK" } {
+    set bbox [$inst getBBox]
+    lappend keepouts [list [$inst getName] [odb::new_Rect \
+      [expr { [$bbox xMin] - $halo }] [expr { [$bbox yMin] - $halo }] \
+      [expr { [$bbox xMax] + $halo }] [expr { [$bbox yMax] + $halo }]]]
+  }
+}
+foreach keepout $keepouts {
+  lassign $keepout name rect
+  foreach row [$block getRows] {
+    if { [overlap_area [$row getBBox] $rect] > 0 } {
+      lappend failures "row [$row getName] enters the halo of $name"
+    }
+  }
+}
+set cell_area 0.0
+set cells {}
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isCore] } {
+    continue
+  }
+  set bbox [$inst getBBox]
+  set area [expr { double([$bbox getDX]) * [$bbox getDY] }]
+  set cell_area [expr { $cell_area + $area }]
+  lappend cells [list [expr { ([$bbox xMin] + [$bbox xMax]) / 2 }] [expr { ([$bbox yMin] + [$bbox yMax]) / 2 }] $area]
+}
+
+# Utilization at the start
+# Cell area, scan flops, clock gates and ties included, over the core outside the macros
+set target $::env(IPP_TARGET_UTILIZATION)
+set free_area [expr { double([$core dx]) * [$core dy] - $macro_area }]
+set utilization [expr { $cell_area / $free_area }]
+puts [format "Utilization %.1f%% of the core outside the macros (target %.0f%%)" \
+  [expr { 100 * $utilization }] [expr { 100 * $target }]]
+if { abs($utilization - $target) > 0.01 } {
+  lappend failures [format "utilization %.1f%%, target %.0f%% within 1 point" \
+    [expr { 100 * $utilization }] [expr { 100 * $target }]]
+}
+
+# Utilization by region
+# Regions are taken from the macro positions, and each region's own row area
+# is its capacity. The first region that holds a cell's centre gets it.
+if { [info exists box(C3)] } {
+  set west_edge [expr { [$box(M) xMin] - $halo }]
+  set east_edge [expr { [$box(C0) xMax] + $halo }]
+  set band_top [expr { min([$box(M) yMin], [$box(Q) yMin]) - $halo }]
+  set regions [list \
+    "west column" [list [$core xMin] [$core yMin] $west_edge [$core yMax]] \
+    "east column" [list $east_edge [$core yMin] [$core xMax] [$core yMax]] \
+    "south band" [list $west_edge [$core yMin] $east_edge $band_top] \
+    "channel A" [list $west_edge [expr { [$box(L0) yMax] + $halo }] $east_edge [expr { [$box(L1) yMin] - $halo }]] \
+    "channel B" [list $west_edge [expr { [$box(L2) yMax] + $halo }] $east_edge [expr { [$box(L3) yMin] - $halo }]] \
+    "beside Q" [list [expr { [$box(Q) xMin] - $halo }] $band_top $east_edge [expr { [$box(C0) yMin] - $halo }]] \
+    "spine" [list [expr { [$box(M) xMax] + $halo }] $band_top [expr { [$box(Q) xMin] - $halo }] [$core yMax]]]
+  set region_max $::env(PLACE_DENSITY)
+  foreach {region rect} $regions {
+    set region_rect [odb::new_Rect {*}$rect]
+    set rows_area 0.0
+    foreach row [$block getRows] {
+      set rows_area [expr { $rows_area + [overlap_area [$row getBBox] $region_rect] }]
+    }
+    set used 0.0
+    set remaining {}
+    foreach cell $cells {
+      lassign $cell x y area
+      if { [$region_rect intersects [odb::new_Point $x $y]] } {
+        set used [expr { $used + $area }]
+      } else {
+        lappend remaining $cell
+      }
+    }
+    set cells $remaining
+    set share [expr { $rows_area > 0 ? $used / $rows_area : 0.0 }]
+    puts [format "  %-12s %6.0f um2 of cells in %7.0f um2 of rows, %5.1f%%" \
+      $region [expr { $used / $dbu / $dbu }] [expr { $rows_area / $dbu / $dbu }] [expr { 100 * $share }]]
+    if { $share > $region_max } {
+      lappend failures [format "%s at %.1f%%, over the placement density of %.0f%%" \
+        $region [expr { 100 * $share }] [expr { 100 * $region_max }]]
+    }
+  }
+}
+
+# Pin sides
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if { [$bterm getSigType] in {POWER GROUND} } {
+    continue
+  }
+  if { [regexp {^(lane_|line_clk$|line_rst_n$)} $name] } {
+    set side west
+  } elseif { [regexp {^fab_} $name] } {
+    set side east
+  } else {
+    set side south
+  }
+  foreach bpin [$bterm getBPins] {
+    set pin_box [$bpin getBBox]
+    set on [dict create \
+      west [expr { [$pin_box xMin] == [$die xMin] }] \
+      east [expr { [$pin_box xMax] == [$die xMax] }] \
+      south [expr { [$pin_box yMin] == [$die yMin] }]]
+    if { ![dict get $on $side] } {
+      lappend failures "pin $name is not on the $side edge"
+    }
+  }
+  if { [llength [$bterm getBPins]] == 0 } {
+    lappend failures "pin $name is not placed"
+  }
+}
+
+# Routing layers
+# Signals use Metal1 to TopMetal1 at most, and nothing of the block is on TopMetal2.
+set top_level [[$tech findLayer TopMetal1] getRoutingLevel]
+foreach setting {MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+  set layer [$tech findLayer $::env($setting)]
+  if { $layer eq "NULL" || [$layer getRoutingLevel] < 1 || [$layer getRoutingLevel] > $top_level } {
+    lappend failures "$setting = $::env($setting) is outside Metal1 to TopMetal1"
+  }
+}
+set chip_layer [$tech findLayer TopMetal2]
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if { ![$shape isVia] && [$shape getTechLayer] eq $chip_layer } {
+        lappend failures "net [$net getName] has a TopMetal2 shape"
+        break
+      }
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach pin_box [$bpin getBoxes] {
+      if { [$pin_box getTechLayer] eq $chip_layer } {
+        lappend failures "pin [$bterm getName] is on TopMetal2"
+      }
+    }
+  }
+}
+
+# Supply taps
+# VDD at x = (i + 1/2) W/5 on the centre line, VSS on the strap beside it one
+# chip TopMetal2 strap pitch further north, all on TopMetal1.
+set tap_layer [$tech findLayer TopMetal1]
+set vdd_line [expr { round([$die dy] / 2.0 / $dbu / 0.01) * 0.01 * $dbu }]
+set lines [dict create VDD $vdd_line VSS [expr { $vdd_line + $::env(IPP_CHIP_STRAP_PITCH) * $dbu }]]
+set supply_pins 0
+foreach bterm [$block getBTerms] {
+  if { [$bterm getSigType] ni {POWER GROUND} } {
+    continue
+  }
+  set net_name [[$bterm getNet] getName]
+  if { ![dict exists $lines $net_name] } {
+    lappend failures "supply pin [$bterm getName] is on net $net_name"
+    continue
+  }
+  set taps {}
+  foreach bpin [$bterm getBPins] {
+    incr supply_pins
+    foreach pin_box [$bpin getBoxes] {
+      if { [$pin_box getTechLayer] ne $tap_layer } {
+        lappend failures "$net_name tap is on [[$pin_box getTechLayer] getName]"
+      }
+      lappend taps [list [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }] [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]]
+    }
+  }
+  set taps [lsort -integer -index 0 $taps]
+  if { [llength $taps] != 5 } {
+    lappend failures "$net_name has [llength $taps] taps, not 5"
+    continue
+  }
+  foreach tap $taps i {0 1 2 3 4} {
+    lassign $tap x y
+    set nominal [expr { ($i + 0.5) * [$die dx] / 5.0 }]
+    set offset [expr { $x - $nominal }]
+    set allowed [expr { $net_name eq "VDD" ? 0.01 * $dbu : 10 * $dbu }]
+    if { $offset < -0.01 * $dbu || $offset > $allowed } {
+      lappend failures "$net_name tap $i at x = [um $x] um, expected [um $nominal] um"
+    }
+    if { abs($y - [dict get $lines $net_name]) > 0.01 * $dbu } {
+      lappend failures "$net_name tap $i at y = [um $y] um, expected [um [dict get $lines $net_name]] um"
+    }
+  }
+}
+if { $supply_pins != 10 } {
+  lappend failures "$supply_pins supply pins, the block has 10 taps"
+}
+
+if { [llength $failures] > 0 } {
+  foreach failure $failures {
+    puts "FAIL $failure"
+  }
+  utl::error FLW 760 "Floorplan check: [llength $failures] failure(s)."
+}
+puts "Floorplan check passed."
