@@ -168,7 +168,12 @@ unicast cell it writes word 0 of the slot and links the slot into the list of
 its class. For a multicast cell it reads the copy-list entry once, writes word 0
 with the copy's header and metadata, and links the slot into the list of the
 copy's class. The first copy writes all of word 0; a recycled copy writes it with
-a mask that keeps PT, CLP and the generation.
+a mask that keeps PT, CLP and the generation. The enqueue is offered only after
+the word-0 write has been accepted, so a queued slot always holds its header. A
+new arrival is taken only when the recycling buffer is empty. Under ``hold`` the
+enqueue port still takes arrivals and recycled copies, because they complete
+cells that the lookup and the transmitter have begun, and the queue manager
+accepts their enqueues. Only table commands wait.
 
 Word 0 of a slot:
 
