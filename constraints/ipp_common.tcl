@@ -73,51 +73,58 @@ set_load 0.020 [get_ports {fab_slice* fab_soc* fab_req fab_req_tag*}]
 set_load 0.010 [get_ports {axi_awready axi_wready axi_bvalid axi_bresp* axi_arready axi_rvalid axi_rdata* axi_rresp* irq}]
 set_load 0.010 [get_ports {mbist_done mbist_fail scan_out*}]
 
+# Mean clock arrivals at the registers, which the port delays count from
+if {$functional} {
+    set line_outside [at_mean_arrival line_clk]
+    set core_outside [at_mean_arrival core_clk]
+    set axi_outside [at_mean_arrival aclk]
+}
+if {$test} {
+    foreach group {0 1 2 3} {
+        set scan_outside($group) [at_mean_arrival scan_clk$group]
+    }
+}
+
 # Line interface
 set lane_inputs [get_ports {lane_data* lane_valid* lane_mark*}]
 if {$functional} {
-    set outside [at_mean_arrival line_clk]
-    set_input_delay {*}$outside -max 5.8 $lane_inputs
-    set_input_delay {*}$outside -min 0.0 $lane_inputs
+    set_input_delay {*}$line_outside -max 5.8 $lane_inputs
+    set_input_delay {*}$line_outside -min 0.0 $lane_inputs
 }
 
 # Fabric interface
 set fabric_outputs [get_ports {fab_slice* fab_soc* fab_req fab_req_tag*}]
 if {$functional} {
-    set outside [at_mean_arrival core_clk]
-    set_input_delay {*}$outside -max 4.3 [get_ports fab_grant]
-    set_input_delay {*}$outside -min 0.0 [get_ports fab_grant]
-    set_output_delay {*}$outside -max 4.7 $fabric_outputs
-    set_output_delay {*}$outside -min 0.0 $fabric_outputs
+    set_input_delay {*}$core_outside -max 4.3 [get_ports fab_grant]
+    set_input_delay {*}$core_outside -min 0.0 [get_ports fab_grant]
+    set_output_delay {*}$core_outside -max 4.7 $fabric_outputs
+    set_output_delay {*}$core_outside -min 0.0 $fabric_outputs
 }
 
 # AXI4-Lite slave, on aclk at the boundary
 set axi_inputs [get_ports {axi_awvalid axi_awaddr* axi_wvalid axi_wdata* axi_wstrb* axi_bready axi_arvalid axi_araddr* axi_rready}]
 set axi_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp* axi_arready axi_rvalid axi_rdata* axi_rresp* irq}]
 if {$functional} {
-    set outside [at_mean_arrival aclk]
-    set_input_delay {*}$outside -max 6.9 $axi_inputs
-    set_input_delay {*}$outside -min 0.0 $axi_inputs
-    set_output_delay {*}$outside -max 6.9 $axi_outputs
-    set_output_delay {*}$outside -min 0.0 $axi_outputs
+    set_input_delay {*}$axi_outside -max 6.9 $axi_inputs
+    set_input_delay {*}$axi_outside -min 0.0 $axi_inputs
+    set_output_delay {*}$axi_outside -max 6.9 $axi_outputs
+    set_output_delay {*}$axi_outside -min 0.0 $axi_outputs
 }
 
 # Memory test status
 if {$functional} {
-    set outside [at_mean_arrival core_clk]
-    set_output_delay {*}$outside -max 4.0 [get_ports {mbist_done mbist_fail}]
-    set_output_delay {*}$outside -min 0.0 [get_ports {mbist_done mbist_fail}]
+    set_output_delay {*}$core_outside -max 4.0 [get_ports {mbist_done mbist_fail}]
+    set_output_delay {*}$core_outside -min 0.0 [get_ports {mbist_done mbist_fail}]
 }
 
 # Functional ports in the test modes, against the tester cycle of group 0
 if {$ipp_mode in {shift capture}} {
-    set outside [at_mean_arrival scan_clk0]
     set test_inputs [concat $lane_inputs [get_ports fab_grant] $axi_inputs]
     set test_outputs [concat $fabric_outputs $axi_outputs [get_ports {mbist_done mbist_fail}]]
-    set_input_delay {*}$outside -max 5.0 $test_inputs
-    set_input_delay {*}$outside -min 0.0 $test_inputs
-    set_output_delay {*}$outside -max 5.0 $test_outputs
-    set_output_delay {*}$outside -min 0.0 $test_outputs
+    set_input_delay {*}$scan_outside(0) -max 5.0 $test_inputs
+    set_input_delay {*}$scan_outside(0) -min 0.0 $test_inputs
+    set_output_delay {*}$scan_outside(0) -max 5.0 $test_outputs
+    set_output_delay {*}$scan_outside(0) -min 0.0 $test_outputs
 }
 
 # Scan ports, chain c in group c / 2
@@ -126,18 +133,16 @@ foreach chain {0 1 2 3 4 5 6 7} {
     set chain_in [get_ports "scan_in\[$chain\]"]
     set chain_out [get_ports "scan_out\[$chain\]"]
     if {$test} {
-        set outside [at_mean_arrival scan_clk$group]
-        set_input_delay {*}$outside -max 5.0 $chain_in -add_delay
-        set_input_delay {*}$outside -min 0.0 $chain_in -add_delay
-        set_output_delay {*}$outside -max 5.0 $chain_out -add_delay
-        set_output_delay {*}$outside -min 0.0 $chain_out -add_delay
+        set_input_delay {*}$scan_outside($group) -max 5.0 $chain_in -add_delay
+        set_input_delay {*}$scan_outside($group) -min 0.0 $chain_in -add_delay
+        set_output_delay {*}$scan_outside($group) -max 5.0 $chain_out -add_delay
+        set_output_delay {*}$scan_outside($group) -min 0.0 $chain_out -add_delay
     }
     if {$functional} {
-        set outside [at_mean_arrival core_clk]
-        set_input_delay {*}$outside -max 4.0 $chain_in -add_delay
-        set_input_delay {*}$outside -min 0.0 $chain_in -add_delay
-        set_output_delay {*}$outside -max 4.0 $chain_out -add_delay
-        set_output_delay {*}$outside -min 0.0 $chain_out -add_delay
+        set_input_delay {*}$core_outside -max 4.0 $chain_in -add_delay
+        set_input_delay {*}$core_outside -min 0.0 $chain_in -add_delay
+        set_output_delay {*}$core_outside -max 4.0 $chain_out -add_delay
+        set_output_delay {*}$core_outside -min 0.0 $chain_out -add_delay
     }
 }
 
