@@ -343,9 +343,15 @@ module ipp_lookup (
         .gated_clk(pending_clk)
     );
 
-    always @(posedge pending_clk) begin
+    always @(posedge pending_clk)
         pending_data_q <= {stage_q, fifo_data};
-        pending_word_q <= word_q[3:1];
+
+    // The word number sets the cell store's ready, so it must not be unknown after reset.
+    always @(posedge pending_clk or negedge rst_n) begin
+        if (!rst_n)
+            pending_word_q <= 3'd1;
+        else
+            pending_word_q <= word_q[3:1];
     end
 
     assign cs_wr_valid = pending_valid_q;
