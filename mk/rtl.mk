@@ -8,4 +8,4 @@ CELL_MODELS := tb/models/sg13g2_slgcp_1.v
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP --timing -DFUNCTIONAL \
-		--top-module ipp $(CELL_MODELS) $(SRAM_MODELS) $(RTL_FILES)
+		--top-module ipp tb/models/lint.vlt $(CELL_MODELS) $(SRAM_MODELS) $(RTL_FILES)
