@@ -260,9 +260,9 @@ not the last, pushes the slot and the next copy index into the recycling buffer.
 The slot of a multicast cell's last copy is released and its generation count
 decremented. In cycle g + 15 the slot and its word-0 metadata move from the cell
 registers to a return register, where they wait from cycle g + 18 until
-``rel_ready`` or ``rec_space`` lets them go. No request is made in a cycle 0 in
-which a return is waiting, because the next cell could not leave the cell
-registers and its grant would overwrite them. A return that waits does not
+``rel_ready`` or ``rec_space`` lets them go. No request is made in cycle 0 if a
+return was still waiting in cycle 17, because the next cell could not leave the
+cell registers and its grant would overwrite them. A return that waits does not
 delay the slices.
 
 Unit interfaces
