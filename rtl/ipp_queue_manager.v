@@ -53,11 +53,13 @@ module ipp_queue_manager (
 
     // list state
     reg  [3:0]  list_empty_q;
+    reg  [3:0]  list_more_q;
     reg  [3:0]  head_known_q;
     wire [31:0] head_all;
     wire [23:0] head_tag_all;
     wire [31:0] tail_all;
     reg         free_empty_q;
+    reg         free_more_q;
     reg         free_known_q;
     reg  [7:0]  free_head_q;
     reg  [7:0]  free_tail_q;
@@ -106,11 +108,9 @@ module ipp_queue_manager (
 
     genvar c;
 
-    generate
-        for (c = 0; c < 4; c = c + 1) begin : g_single
-            assign list_single[c] = head_all[8*c +: 8] == tail_all[8*c +: 8];
-        end
-    endgenerate
+    // list_more_q and free_more_q say that a list holds two slots or more. They
+    // stand in for a head and tail compare, which is too slow for the port decision.
+    assign list_single = ~list_more_q;
 
     // dequeue, never refused
     assign deq_single = list_single[deq_class];
@@ -129,7 +129,7 @@ module ipp_queue_manager (
     // release
     assign rel_ready = init_done_q & ~deq_read & ~alloc_pending_q & ~enq_write;
     assign rel_accept = rel_valid & rel_ready;
-    assign free_single = free_head_q == free_tail_q;
+    assign free_single = ~free_more_q;
     assign rel_to_empty = free_empty_q | (free_take & free_single);
     assign rel_write = rel_accept & ~rel_to_empty;
 
@@ -141,18 +141,19 @@ module ipp_queue_manager (
     assign read_issue = deq_read | alloc_late | take_read_now;
     assign read_kind = deq_read ? READ_DEQUEUE : READ_ALLOCATE;
     assign link_men = init_run_q | read_issue | enq_write | rel_write;
-    assign link_wen = init_run_q | (~deq_read & ~alloc_late & (enq_write | rel_write));
+    assign link_wen = init_run_q | enq_write | rel_write;
 
-    assign link_addr = init_run_q ? init_count_q :
-                       deq_read ? head_all[8*deq_class +: 8] :
-                       alloc_late ? alloc_slot_q :
-                       enq_write ? tail_all[8*enq_class +: 8] :
-                       rel_write ? free_tail_q :
-                       free_head_q;
+    // one-hot selects, since each operation already excludes the higher ones
+    assign link_addr = ({8{init_run_q}} & init_count_q)
+                     | ({8{deq_read}} & head_all[8*deq_class +: 8])
+                     | ({8{alloc_late}} & alloc_slot_q)
+                     | ({8{enq_write}} & tail_all[8*enq_class +: 8])
+                     | ({8{rel_write}} & free_tail_q)
+                     | ({8{take_read_now}} & free_head_q);
 
-    assign link_wdata = init_run_q ? {8'd0, init_count_q + 8'd1} :
-                        enq_write ? {2'b00, enq_tag, enq_slot} :
-                        {8'd0, rel_slot};
+    assign link_wdata = ({16{init_run_q}} & {8'd0, init_count_q + 8'd1})
+                      | ({16{enq_write}} & {2'b00, enq_tag, enq_slot})
+                      | ({16{rel_write}} & {8'd0, rel_slot});
 
     ipp_sram_256x16 u_link (
         .clk(clk),
@@ -238,6 +239,19 @@ module ipp_queue_manager (
             assign tail_load = enq_here;
 
             always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    list_more_q[c] <= 1'b0;
+                else if (restart | init_run_q)
+                    list_more_q[c] <= 1'b0;
+                else if (enq_here)
+                    list_more_q[c] <= ~enq_to_empty;
+                else if (deq_here)
+                    list_more_q[c] <= 1'b0;
+                else if (return_here)
+                    list_more_q[c] <= link_rdata[7:0] != tail_q;
+            end
+
+            always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
                     list_empty_q[c] <= 1'b1;
                     head_known_q[c] <= 1'b0;
@@ -291,6 +305,21 @@ module ipp_queue_manager (
     endgenerate
 
     // free list flags
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            free_more_q <= 1'b0;
+        else if (restart)
+            free_more_q <= 1'b0;
+        else if (init_run_q)
+            free_more_q <= 1'b1;
+        else if (rel_accept)
+            free_more_q <= ~rel_to_empty;
+        else if (free_take)
+            free_more_q <= 1'b0;
+        else if (return_alloc)
+            free_more_q <= link_rdata[7:0] != free_tail_q;
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             free_empty_q <= 1'b1;
