@@ -1,4 +1,4 @@
-# Catfish-IPP constraints shared by the modes; the calling SDC sets ipp_mode
+# Catfish-IPP constraints shared by the modes, which the calling SDC names in ipp_mode
 source /opt/signoff/sdc.tcl
 
 set functional [expr {$ipp_mode in {func flow}}]

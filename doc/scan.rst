@@ -29,24 +29,28 @@ of loads out of global placement.
 
 The ``idle_q`` register of each SRAM wrapper stays a plain flop and is on no
 chain. It follows ``test_mode`` and holds the macro idle in shift and capture,
-and it would lose that hold if it shifted random data. It is still clocked by
+and it would lose that hold if it shifted random data. The step finds it as the
+flop whose D is ``test_mode``, since synthesis merges the ten equal registers
+into one and other units have registers of the same name. It is still clocked by
 its group's scan clock in the test modes, so it loads the 1 on the first edge.
 Synchronizers and reset synchronizers are scanned like any other register.
 
 Shift groups
 ------------
 
-The scan flops are sorted by the x of their centres and cut into four runs of
-equal count, so the group sizes differ by one flop at most. A group is therefore
-a contiguous strip of the die, narrow where the flops are dense. The cut is by
-count rather than by width because the west column alone holds about a quarter
-of the flops (design review, R11).
+The registers are taken in units: a clock gate with all its registers, or one
+ungated register. The units are sorted by the mean x of their scan flops, and
+their flops are counted off west to east and cut into four runs of equal count,
+so the group sizes differ by one flop at most. A group is therefore a strip of
+the die, narrow where the flops are dense, whose edges are ragged by the spread
+of the gated banks. The cut is by count rather than by width because the west
+column alone holds about a quarter of the flops (design review, R11).
 
-A clock gate whose registers fall on both sides of a cut gets a clone, named
-after it with ``_group<g>`` added, which takes the registers on the smaller side.
-The clone shares the gate's enable and test enable. After this, every clock
-gate drives registers of one group only. SRAM clock pins and the idle registers
-join the group whose strip holds them.
+A cut can fall inside a gated bank, at most one bank per cut. That bank's gate
+gets a clone, named after it with ``_group<g>`` added, which takes the bank's
+registers on the smaller side of the cut. The clone shares the gate's enable and
+test enable. After this, every clock gate drives registers of one group only.
+SRAM clock pins and the idle registers join the group whose strip holds them.
 
 Test clock muxes
 ----------------
@@ -241,7 +245,8 @@ the routed database). It fails when any of these does not hold:
 
 * eight chains, chain c in group c / 2, between ``scan_in[c]`` and ``scan_out[c]``;
 * the longest chain at most 2% longer than the shortest;
-* every scan flop of the database on exactly one chain, and no ``idle_q`` register scanned;
+* every scan flop of the database on exactly one chain, and every flop whose D is
+  ``test_mode`` a plain flop listed off the chains;
 * every group within 1% of a quarter of the scan flops;
 * each SCD, lockup latch and ``scan_out`` driven by the cell before it, through
   buffers and delay cells, each SCE on ``scan_en``, and each flop and SRAM clock

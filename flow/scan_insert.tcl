@@ -38,28 +38,40 @@ if {[llength $unclocked]} {
 }
 
 # Shift groups, cut along x by cumulative register count
+# Units are laid out west to east by the centre of their scan flops, and the
+# flops are counted off in that order, so a cut splits one unit at most.
 set total [llength $scan_flops]
 set ordered {}
-foreach flop $scan_flops {
-    lappend ordered [list [scan_center_x $flop] [$flop getName]]
+foreach unit $units {
+    set scanned {}
+    foreach flop [lindex $unit 4] {
+        if {[scan_is_scan_flop $flop]} { lappend scanned [list [scan_center_x $flop] [$flop getName]] }
+    }
+    if {![llength $scanned]} continue
+    set x [expr {[tcl::mathop::+ {*}[lmap item $scanned { lindex $item 0 }]] / double([llength $scanned])}]
+    lappend ordered [list $x [[lindex $unit 2] getName] [lsort -real -index 0 $scanned]]
 }
-set ordered [lsort -real -index 0 [lsort -index 1 $ordered]]
 lassign [scan_core_x $block] core_left core_right
 set cuts [list $core_left]
 set group_of [dict create]
 set position 0
-foreach item $ordered {
-    set group [expr {$position * 4 / $total}]
-    if {$group == [llength $cuts]} {
-        lappend cuts [expr {([lindex $ordered [expr {$position - 1}] 0] + [lindex $item 0]) / 2.0}]
+set previous_x $core_left
+foreach item [lsort -real -index 0 [lsort -index 1 $ordered]] {
+    lassign $item x name scanned
+    foreach flop $scanned {
+        set group [expr {$position * 4 / $total}]
+        if {$group == [llength $cuts]} {
+            lappend cuts [expr {($previous_x + $x) / 2.0}]
+        }
+        dict set group_of [lindex $flop 1] $group
+        set previous_x $x
+        incr position
     }
-    dict set group_of [lindex $item 1] $group
-    incr position
 }
 lappend cuts $core_right
 
-# A clock gate whose registers fall in two groups gets a clone for the smaller
-# part, so that every gate's registers shift in one group.
+# A clock gate whose registers straddle a cut gets a clone for the smaller part,
+# so that every gate's registers shift in one group.
 set gate_master [$db findMaster sg13g2_slgcp_1]
 set members [dict create]
 set clones 0

@@ -31,6 +31,18 @@ proc scan_is_early_stage {name} {
     return [expr {$index < $last}]
 }
 
+# Walk back from a net through buffers to the net that feeds them
+proc scan_source_net {net} {
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![scan_is_buffer [$driver getInst]]} {
+            return $net
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $net
+}
+
 proc scan_port_net {block name} {
     set port [$block findBTerm $name]
     if {$port eq "NULL" || [$port getNet] eq "NULL"} {

@@ -1,4 +1,6 @@
 # Scan flop replacement, run on the floorplan before the power grid
+source [file join [file dirname [info script]] scan_lib.tcl]
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 
@@ -7,9 +9,9 @@ if {$scan_enable eq "NULL"} {
     utl::error FLW 901 "scan_en drives nothing, so no scan flop can be enabled"
 }
 
-# The wrapper's idle register keeps its macro idle in the test modes, and
-# would lose that hold if it shifted, so it stays a plain flop.
-set keep_out {*/idle_q* *.idle_q* idle_q*}
+# The SRAM wrappers' idle register follows test_mode and keeps its macro idle in
+# the test modes. It would lose that hold if it shifted, so it stays a plain flop.
+set test_mode [[$block findBTerm test_mode] getNet]
 
 set replaced 0
 set kept {}
@@ -23,11 +25,7 @@ foreach inst [$block getInsts] {
         utl::error FLW 902 "[$inst getName] ($name) has no scan twin"
     }
     set inst_name [$inst getName]
-    set excluded 0
-    foreach pattern $keep_out {
-        if {[string match $pattern $inst_name]} { set excluded 1 }
-    }
-    if {$excluded} {
+    if {[scan_source_net [[$inst findITerm D] getNet]] eq $test_mode} {
         lappend kept $inst_name
         continue
     }

@@ -1,5 +1,4 @@
-# Scan chain and shift group check, against the description and the database
-# openroad -exit -no_init scripts/check_scan.tcl, with SCAN_DB and SCAN_DESCRIPTION set
+# Scan chain and shift-group check against the description and the database (make check-scan)
 
 foreach name {SCAN_DB SCAN_DESCRIPTION} {
     if {![info exists ::env($name)] || ![file exists $::env($name)]} {
@@ -175,9 +174,14 @@ foreach name $holds {
         lappend problems "$name is listed off the chains but is missing, a scan flop or on a chain"
     }
 }
+set test_mode [[$block findBTerm test_mode] getNet]
 foreach inst [$block getInsts] {
-    if {[string match *idle_q* [$inst getName]] && [is_scan_flop $inst]} {
-        lappend problems "[$inst getName] keeps an SRAM idle but is a scan flop"
+    if {[regexp {^sg13g2_s?df} [[$inst getMaster] getName]] && [source_net [[$inst findITerm D] getNet]] eq $test_mode} {
+        if {[is_scan_flop $inst]} {
+            lappend problems "[$inst getName] follows test_mode to hold an SRAM idle but is a scan flop"
+        } elseif {[lsearch -exact $holds [$inst getName]] < 0} {
+            lappend problems "[$inst getName] follows test_mode but is not listed off the chains"
+        }
     }
 }
 verdict "every scan flop on one chain" $problems
