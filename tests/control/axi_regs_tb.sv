@@ -842,9 +842,9 @@ module axi_regs_tb;
             events = 12'd0;
     end
 
-    task wait_irq(input expected_level);
+    // irq shows a register write by the time its response has been taken
+    task check_irq(input expected_level);
         begin
-            repeat (6) @(posedge aclk);
             check32("irq", {31'd0, irq}, {31'd0, expected_level});
         end
     endtask
@@ -880,20 +880,20 @@ module axi_regs_tb;
                 end
                 repeat (4) @(negedge core_clk);
                 read_check(16'h000C, {28'd0, bit_of[k]});
-                wait_irq(1'b0);
+                check_irq(1'b0);
                 write_ok(16'h0010, {28'd0, bit_of[k]}, 4'hF);
-                wait_irq(1'b1);
+                check_irq(1'b1);
                 write_ok(16'h0010, ~{28'd0, bit_of[k]}, 4'hF);
-                wait_irq(1'b0);
+                check_irq(1'b0);
                 write_ok(16'h0010, 32'hF, 4'hF);
-                wait_irq(1'b1);
+                check_irq(1'b1);
                 write_ok(16'h000C, {28'd0, bit_of[k]}, 4'h2);
                 read_check(16'h000C, {28'd0, bit_of[k]});
                 write_ok(16'h000C, ~{28'd0, bit_of[k]}, 4'hF);
                 read_check(16'h000C, {28'd0, bit_of[k]});
                 write_ok(16'h000C, {28'd0, bit_of[k]}, 4'h1);
                 read_check(16'h000C, 32'd0);
-                wait_irq(1'b0);
+                check_irq(1'b0);
             end
             // mbist_done held high sets the bit once
             read_check(16'h000C, 32'd0);
