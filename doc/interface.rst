@@ -62,16 +62,20 @@ What a reset of one domain alone does:
        next cell. After the release the block clears all four lookup ways (512
        cycles) and rebuilds the free list, and accepts no cell, table command or
        fabric grant until ``STATUS.init_done`` is 1. Software must then load the
-       lookup table and the copy lists again. An AXI transfer that has been
-       accepted on ``aclk`` when the core enters reset is completed with SLVERR,
-       and a read returns 0. No AXI transfer is accepted while the core is in
-       reset.
+       lookup table and the copy lists again. The AXI slave sees the reset two
+       ``aclk`` cycles after ``core_rst_n`` falls. A transfer that it has
+       accepted and not yet answered is then answered with SLVERR, and a read
+       returns 0. A response that became valid within those two cycles stays
+       OKAY and shows the state before the reset. A transfer can still be
+       accepted in those two cycles, and it is answered with SLVERR. After that
+       no AXI transfer is accepted until the core reset has ended.
    * - ``aresetn``
      - The AXI slave drops every transfer in progress and returns to idle, with
        every READY and VALID output low while the reset is asserted. A table
        command already passed to the core completes there, and its response is
-       not given. Registers and counters, which are in the core domain, keep
-       their values.
+       not given. After the release the slave takes no transfer until that
+       command has completed. Registers and counters, which are in the core
+       domain, keep their values.
 
 Line interface (west edge, ``line_clk``)
 ----------------------------------------
@@ -237,12 +241,15 @@ transfer at a time. It waits for both the write address and the write data, and
 when a write and a read are both ready in the same cycle, the write is taken
 first. Address bits [1:0] are ignored. Writes apply ``axi_wstrb`` byte by byte.
 An address outside the map reads 0 and ignores writes, with OKAY. ``irq`` is a
-level, high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is 1.
+level, high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is 1. It is registered
+on ``aclk``, and the response to a write of either register comes after ``irq``
+shows its effect.
 
 A write to ``TABLE_CMD`` is answered only when the table access has completed, so
 the response means that the entry has been written, or that ``TABLE_DATA_LO`` and
 ``TABLE_DATA_HI`` hold the entry that was read. Before ``STATUS.init_done`` is 1
-the command waits.
+the command waits. A write that leaves bits [1:0] at 0, or does not enable byte 0
+in ``axi_wstrb``, starts no command and is answered at once.
 
 Register map
 ~~~~~~~~~~~~
@@ -434,6 +441,10 @@ Where requests meet
      - See the resets above. No cell is ever sent twice or mixed with another, and every slot returns to the free list.
    * - AXI write and read in the same cycle
      - The write is taken first.
+   * - An ``IRQ_STATUS`` event and a write of 1 to its bit in the same cycle
+     - The bit stays set.
+   * - A memory test start, from ``CONTROL.mbist_start`` or the ``mbist_start`` pin, while a test runs
+     - The start is ignored.
 
 Test and memory test (south edge)
 ---------------------------------
@@ -458,7 +469,7 @@ Test and memory test (south edge)
      - chain c belongs to group c / 2
    * - ``mbist_start``
      - in
-     - a rising edge starts the memory test (synchronized to ``core_clk``)
+     - a rising edge starts the memory test (synchronized to ``core_clk``); a pin that is already high when the core reset ends starts nothing
    * - ``mbist_done``, ``mbist_fail``
      - out
      - levels, as ``STATUS.mbist_done`` and ``STATUS.mbist_fail``
