@@ -558,3 +558,15 @@ The 256 x 16 macro ignores addresses 256 to 511. A read's compare is made two
 cycles after the read, in the wrapper. ``A_MEN`` of every macro is low for at
 least one cycle before ``A_BIST_EN`` rises and after it falls, because the macros
 forbid an access next to that change.
+
+The sequence, counted in core cycles from a ``mbist_request`` pulse in cycle 0,
+goes as follows. ``hold`` rises in cycle 2. Once the combined ``idle`` has been
+high for four consecutive cycles, ``bist_en`` rises with ``bist_men`` still low
+(cycle 6 when the datapath is already idle), and the 5,120 operations follow in
+consecutive cycles from the next one. ``bist_en`` stays high for two cycles after
+the last operation, which covers the last compare, and the datapath's ``A_MEN``
+stays low as long as ``hold`` is high. In the cycle after ``bist_en`` falls,
+``restart`` is pulsed with ``hold`` still high, and in the cycle after that
+``hold`` and ``busy`` fall and ``done`` rises, with ``fail`` set if any
+``bist_error`` was seen. A unit may start its post-reset work in the cycle after
+``restart``. With an idle datapath, ``done`` rises in cycle 5,131 (44 us).
