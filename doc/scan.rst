@@ -254,3 +254,48 @@ the routed database). It fails when any of these does not hold:
 * a lockup latch, clocked by the launching tree, wherever a chain changes tree;
 * no chain ending on a synchronizer stage other than the last, found by name
   and by a D input from another clock domain, nor in ``line_clk``.
+
+Results
+-------
+
+The first run on the full RTL went through global placement with the flow's
+settings, scan on, and the die fixed at 2040 by 1275.12 µm. ``make check-scan``
+passed on its placed database and again after the clock tree. It had 4,363 scan
+flops and one idle register off the chains (the ten wrappers' ``idle_q``, merged
+by synthesis).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Strip (µm)
+     - Flops
+     - Test clock muxes
+     - Chains (flops, lockup latches)
+   * - 0
+     - 10.1 to 608.1
+     - 1,091
+     - ``line_clk``, ``core_clk``, ``aclk``
+     - 0 (545, 2), 1 (546, 2)
+   * - 1
+     - 608.1 to 1068.9
+     - 1,091
+     - ``line_clk``, ``core_clk``
+     - 2 (545, 1), 3 (546, 1)
+   * - 2
+     - 1068.9 to 1531.8
+     - 1,091
+     - ``line_clk``, ``core_clk``
+     - 4 (545, 1), 5 (546, 1)
+   * - 3
+     - 1531.8 to 2029.9
+     - 1,090
+     - ``core_clk``
+     - 6 (545, 0), 7 (545, 0)
+
+Two cuts fell inside gated banks, so two clock gates were cloned
+(``u_multicast.u_out_gate`` and the read gate of ``u_multicast.u_copy_list``).
+The five west SRAMs are on group 0's branch, Q on group 2's and the four cell
+store banks on group 3's. The strips move by some tens of micrometres from one
+placement to the next. Shift and capture timing, the routed layout and a shift
+simulation through the chains were not part of this run.

@@ -109,6 +109,7 @@ foreach unit $units {
         }
         scan_place $block $clone [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
         dict lappend members $group [list $domain gate $clone [list [$clone findITerm CLK]] $part]
+        utl::info FLW 917 "clock gate [$inst getName] cloned for [llength $part] registers of group $group"
         incr clones
     }
 }
