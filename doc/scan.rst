@@ -260,9 +260,8 @@ Results
 
 The first run on the full RTL went through global placement with the flow's
 settings, scan on, and the die fixed at 2040 by 1275.12 µm. ``make check-scan``
-passed on its placed database and again after the clock tree. It had 4,363 scan
-flops and one idle register off the chains (the ten wrappers' ``idle_q``, merged
-by synthesis).
+passed on its placed database, which had 4,363 scan flops and one idle register
+off the chains (the ten wrappers' ``idle_q``, merged by synthesis).
 
 .. list-table::
    :header-rows: 1
@@ -297,5 +296,10 @@ Two cuts fell inside gated banks, so two clock gates were cloned
 (``u_multicast.u_out_gate`` and the read gate of ``u_multicast.u_copy_list``).
 The five west SRAMs are on group 0's branch, Q on group 2's and the four cell
 store banks on group 3's. The strips move by some tens of micrometres from one
-placement to the next. Shift and capture timing, the routed layout and a shift
-simulation through the chains were not part of this run.
+placement to the next.
+
+An earlier placement with the same settings was taken through the clock tree.
+``make check-scan`` passed there too, and shift timing at the slow corner, with
+placement parasitics, showed no setup or hold violation. The lockup latch hops
+held by 20 ns or more. Capture timing after repair, the routed layout and a
+shift simulation through the chains were not part of these runs.
