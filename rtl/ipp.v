@@ -1,6 +1,6 @@
 // Catfish-IPP: OC-48 ATM input port processor
 module ipp #(
-    parameter RECYCLE_DEPTH = 32
+    parameter RECYCLE_DEPTH = 64
 ) (
     // clocks and resets
     input  wire        core_clk,
