@@ -9,8 +9,11 @@ export DESIGN_NICKNAME = ipp
 export PLATFORM = ihp-sg13g2
 export VERILOG_FILES = $(addprefix $(IPP_ROOT)/,$(shell cat $(IPP_ROOT)/rtl/files.txt))
 export SDC_FILE = $(IPP_ROOT)/constraints/ipp_flow.sdc
-RECYCLE_DEPTH ?= 32
+# The RTL's default recycling depth is built. RECYCLE_DEPTH on the make
+# command line overrides it for sizing trials only.
+ifneq ($(RECYCLE_DEPTH),)
 export VERILOG_TOP_PARAMS = RECYCLE_DEPTH $(RECYCLE_DEPTH)
+endif
 
 # Libraries
 # The 256x16 is only in the PDK's SRAM library, so both macros come from there.
@@ -40,6 +43,7 @@ export IPP_DIE_WIDTH ?=
 export IPP_DIE_HEIGHT ?=
 export IPP_TARGET_UTILIZATION = 0.56
 export IPP_ASPECT_RATIO = 1.6
+export IPP_REGION_UTILIZATION = 0.60
 export CORE_MARGIN = 10.08
 export PRE_FLOORPLAN_TCL = $(IPP_FLOW)/outline.tcl
 export MAKE_TRACKS = $(IPP_FLOW)/tracks.tcl
@@ -65,6 +69,6 @@ export IPP_CHIP_STRAP_PITCH = 37.8
 
 # Placement
 export PRE_IO_PLACEMENT_TCL = $(IPP_FLOW)/pins.tcl
-export PLACE_DENSITY = 0.62
+export PLACE_DENSITY = 0.56
 export POST_GLOBAL_PLACE_TCL = $(IPP_FLOW)/scan_insert_hook.tcl
 export SKIP_REPORT_METRICS = 1

@@ -2,17 +2,17 @@
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set db [ord::get_db]
 
 # Synthesis buffers are removed before any area is counted.
 remove_buffers
 
-# Scan flop area
+# Cell area with scan
 # scan_replace runs later in this stage, so every flop is counted at the area
-# of its scan twin to keep the 56% true once the chains are in.
-proc scan_area { master dbu } {
-  set name [$master getName]
-  if { [regsub {^sg13g2_df} $name {sg13g2_sdf} scan_name] } {
-    set scan_master [[ord::get_db] findMaster $scan_name]
+# of its scan twin to keep the utilization true once the chains are in.
+proc cell_area { db master dbu } {
+  if { [regsub {^sg13g2_df} [$master getName] {sg13g2_sdf} scan_name] } {
+    set scan_master [$db findMaster $scan_name]
     if { $scan_master ne "NULL" } {
       set master $scan_master
     }
@@ -20,77 +20,144 @@ proc scan_area { master dbu } {
   return [expr { double([$master getWidth]) * [$master getHeight] / $dbu / $dbu }]
 }
 
-# Cell areas by region
+# Units of the gates
+# Flat synthesis keeps the names of registers, clock gates and macros only. A
+# gate is charged to the unit of the first of these that it feeds.
+set owner [dict create]
+set queue {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { ([$master isSequential] || [$master getType] eq "BLOCK")
+       && [regexp {^(u_[a-z_]+)\.} [$inst getName] -> unit] } {
+    dict set owner [$inst getName] $unit
+    lappend queue $inst
+  }
+}
+while { [llength $queue] > 0 } {
+  set next {}
+  foreach inst $queue {
+    set unit [dict get $owner [$inst getName]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { ![$iterm isInputSignal] || $net eq "NULL" } {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        set gate [$driver getInst]
+        if { [$driver isOutputSignal] && ![dict exists $owner [$gate getName]]
+             && ![[$gate getMaster] isSequential] && [[$gate getMaster] getType] ne "BLOCK" } {
+          dict set owner [$gate getName] $unit
+          lappend next $gate
+        }
+      }
+    }
+  }
+  set queue $next
+}
+
 set macro_area 0.0
-set cell_area 0.0
-set west_area 0.0
-set east_area 0.0
+set total_area 0.0
+array set unit_area {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { [$master getType] eq "BLOCK" } {
     set macro_area [expr { $macro_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu }]
     continue
   }
-  set area [scan_area $master $dbu]
-  set cell_area [expr { $cell_area + $area }]
-  set name [$inst getName]
-  if { [regexp {^(u_lane_rx|u_delineate|u_ingress_fifo)\.|^u_lookup\..*hash} $name] } {
-    set west_area [expr { $west_area + $area }]
-  } elseif { [string match "u_fabric_tx.*" $name] } {
-    set east_area [expr { $east_area + $area }]
+  set area [cell_area $db $master $dbu]
+
+  # The floorplan step gives each tie load a tie cell of its own.
+  if { [string match sg13g2_tie* [$master getName]] } {
+    set loads 1
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+        set loads [expr { [llength [[$iterm getNet] getITerms]] - 1 }]
+      }
+    }
+    set area [expr { $area * max(1, $loads) }]
   }
+  set total_area [expr { $total_area + $area }]
+  set unit [expr { [dict exists $owner [$inst getName]] ? [dict get $owner [$inst getName]] : "top" }]
+  if { ![info exists unit_area($unit)] } {
+    set unit_area($unit) 0.0
+  }
+  set unit_area($unit) [expr { $unit_area($unit) + $area }]
 }
+set west_area 0.0
+foreach unit {u_lane_rx u_delineate u_ingress_fifo} {
+  set west_area [expr { $west_area + $unit_area($unit) }]
+}
+set east_area $unit_area(u_fabric_tx)
+
+# Die from the utilization
+# The core is the macro area plus the cell area at 56%, and the die is 1.6:1
+# around it.
 set utilization $::env(IPP_TARGET_UTILIZATION)
 set ratio $::env(IPP_ASPECT_RATIO)
 set margin $::env(CORE_MARGIN)
-set row_height 3.78
-set site_width 0.48
+set core_area [expr { $macro_area + $total_area / $utilization }]
+set b [expr { 2.0 * $margin * (1.0 + $ratio) }]
+set c [expr { 4.0 * $margin * $margin - $core_area }]
+set die_height [expr { ($b + sqrt($b * $b - 4.0 * $ratio * $c)) / (2.0 * $ratio) }]
 
-# Die from the 56% definition
-# The core is the macro area plus the cell area at 56%, and the die is 1.6:1
-# around it. A frozen outline comes in through IPP_DIE_WIDTH and IPP_DIE_HEIGHT.
-if { $::env(IPP_DIE_WIDTH) ne "" && $::env(IPP_DIE_HEIGHT) ne "" } {
-  set die_width $::env(IPP_DIE_WIDTH)
-  set die_height $::env(IPP_DIE_HEIGHT)
-} else {
-  set core_area [expr { $macro_area + $cell_area / $utilization }]
-  set b [expr { 2.0 * $margin * (1.0 + $ratio) }]
-  set c [expr { 4.0 * $margin * $margin - $core_area }]
-  set die_height [expr { ($b + sqrt($b * $b - 4.0 * $ratio * $c)) / (2.0 * $ratio) }]
-  set die_width [expr { $ratio * $die_height }]
-}
-set core_width [expr { floor(($die_width - 2 * $margin) / $site_width) * $site_width }]
-set core_height [expr { round(($die_height - 2 * $margin) / $row_height) * $row_height }]
-set die_width [expr { $core_width + 2 * $margin }]
-set die_height [expr { $core_height + 2 * $margin }]
-
-set ::env(DIE_AREA) [list 0 0 $die_width $die_height]
-set ::env(CORE_AREA) [list $margin $margin [expr { $margin + $core_width }] [expr { $margin + $core_height }]]
-
-# Macro stack heights
+# Smallest die that holds the floorplan
+# Five rows of SRAMs with their band and channels set the height, and two
+# SRAM columns with the spine and the side columns set the width. The side
+# columns take their units' area at 56% over the core height.
 set big_width 784.48
 set big_height 191.34
 set halo [lindex $::env(MACRO_PLACE_HALO) 0]
 set back_gap 3.78
-set spare [expr { $core_height - 5 * $big_height - 2 * $back_gap }]
-set band_height [expr { $spare * 100.0 / 270.0 }]
-set channel_height [expr { $spare * 85.0 / 270.0 }]
-
-# Column widths from the units' areas
-# Each side column gets its units' area at 56% over the full core height, and
-# the spine takes the rest. A column is at least 80 um wide so that it holds a
-# pair of TopMetal1 straps to feed its rails.
+set band_min 80.0
+set channel_min 80.0
+set spine_min 50.0
 proc column_width { area height utilization } {
   return [expr { max(80.0, $area / $utilization / $height) }]
 }
+set stack_height [expr { 5 * $big_height + 2 * $back_gap + $band_min + 2 * $channel_min }]
+set die_height [expr { max($die_height, $stack_height + 2 * $margin) }]
+for { set pass 0 } { $pass < 5 } { incr pass } {
+  set core_height [expr { $die_height - 2 * $margin }]
+  set needed_width [expr { [column_width $west_area $core_height $utilization]
+    + [column_width $east_area $core_height $utilization] + 2 * $big_width + 4 * $halo + $spine_min }]
+  set die_height [expr { max($die_height, ($needed_width + 2 * $margin) / $ratio) }]
+}
+
+# A frozen outline comes in through IPP_DIE_WIDTH and IPP_DIE_HEIGHT.
+if { $::env(IPP_DIE_WIDTH) ne "" && $::env(IPP_DIE_HEIGHT) ne "" } {
+  set die_width $::env(IPP_DIE_WIDTH)
+  set die_height $::env(IPP_DIE_HEIGHT)
+} else {
+  set die_width [expr { $ratio * $die_height }]
+}
+
+# Snap the core to whole sites and rows. The die width is also kept a multiple
+# of 0.15 um, so that the TopMetal1 strap pitch of W/30 falls on the 5 nm grid.
+set row_height 3.78
+set site_width 0.48
+set sites [expr { int(ceil(($die_width - 2 * $margin) / $site_width - 1e-6)) }]
+while { round(($sites * $site_width + 2 * $margin) * 100) % 15 != 0 } {
+  incr sites
+}
+set core_width [expr { $sites * $site_width }]
+set core_height [expr { ceil(($die_height - 2 * $margin) / $row_height - 1e-6) * $row_height }]
+set die_width [expr { $core_width + 2 * $margin }]
+set die_height [expr { $core_height + 2 * $margin }]
+set ::env(DIE_AREA) [list 0 0 $die_width $die_height]
+set ::env(CORE_AREA) [list $margin $margin [expr { $margin + $core_width }] [expr { $margin + $core_height }]]
+
+# Band and channels share the height left by the SRAMs as 100 to 85 to 85,
+# with at least 80 um for each channel, and the spine takes the width left by
+# the columns.
+set spare [expr { $core_height - 5 * $big_height - 2 * $back_gap }]
+set channel_height [expr { max($channel_min, $spare * 85.0 / 270.0) }]
+set band_height [expr { $spare - 2 * $channel_height }]
 set west_width [column_width $west_area $core_height $utilization]
 set east_width [column_width $east_area $core_height $utilization]
 set spine_width [expr { $core_width - $west_width - $east_width - 2 * $big_width - 4 * $halo }]
-if { $spine_width < 30.0 } {
-  utl::error FLW 701 "Spine of [format %.1f $spine_width] um: the side columns do not fit beside the macros."
-}
-if { $band_height < 60.0 || $channel_height < 60.0 } {
-  utl::error FLW 702 "Band [format %.1f $band_height] um, channels [format %.1f $channel_height] um: the core is too low for the macro stack."
+if { $spine_width < $spine_min - 1.0 || $band_height < $band_min - 4.0 } {
+  utl::error FLW 701 [format "The outline is too small: spine %.1f, band %.1f, channels %.1f um." \
+    $spine_width $band_height $channel_height]
 }
 
 # Keep the geometry with the block for the later stages and the floorplan check
@@ -102,9 +169,12 @@ foreach {key value} [list \
 
 puts [format "IPP outline: die %.2f x %.2f um (%.3f:1), core %.2f x %.2f um" \
   $die_width $die_height [expr { $die_width / $die_height }] $core_width $core_height]
-puts [format "IPP areas: macros %.0f um2, cells with scan %.0f um2 (west %.0f, east %.0f)" \
-  $macro_area $cell_area $west_area $east_area]
+puts [format "IPP areas: macros %.0f um2, cells with scan %.0f um2, core at 56%% %.0f um2" \
+  $macro_area $total_area $core_area]
+foreach unit [lsort [array names unit_area]] {
+  puts [format "IPP   %-16s %8.0f um2" $unit $unit_area($unit)]
+}
 puts [format "IPP utilization at start %.1f%%" \
-  [expr { 100.0 * $cell_area / ($core_width * $core_height - $macro_area) }]]
+  [expr { 100.0 * $total_area / ($core_width * $core_height - $macro_area) }]]
 puts [format "IPP regions: west %.1f, east %.1f, spine %.1f, band %.1f, channels %.1f um" \
   $west_width $east_width $spine_width $band_height $channel_height]

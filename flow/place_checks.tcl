@@ -2,7 +2,11 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_3_place_gp.odb
+if { [info exists ::env(IPP_ODB)] } {
+  read_db $::env(IPP_ODB)
+} else {
+  read_db $::env(RESULTS_DIR)/3_3_place_gp.odb
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 set block [ord::get_db_block]

@@ -1,5 +1,9 @@
 # Scan chains, test clock muxes and lockup latches, after global placement
 
+# The scan_en tree goes in first, so that the legalization at the end of the
+# scan step places its buffers too.
+source [file join [file dirname [info script]] fanout_tree.tcl]
+
 set scan_script [file join [file dirname [info script]] scan_insert.tcl]
 if { !$::env(IPP_SCAN) } {
   utl::warn FLW 732 "SCAN=0: this run has no scan chains and is a trial only."

@@ -8,3 +8,15 @@ if { !$::env(IPP_SCAN) } {
 } else {
   source $scan_script
 }
+
+# Cell area at the start
+# Kept with the block, so that the floorplan check measures the utilization
+# at the start on a later database, before placement adds its buffers.
+set start_area 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if { [$master isCore] } {
+    set start_area [expr { $start_area + double([$master getWidth]) * [$master getHeight] }]
+  }
+}
+odb::dbStringProperty_create [ord::get_db_block] ipp_start_cell_area [format %.0f $start_area]

@@ -42,12 +42,12 @@ $(FLOW_RESULTS)/1_synth.odb: $(FLOW_RTL) $(FLOW_SDC) $(SYNTH_SETTINGS)
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOORPLAN_SETTINGS) \
 		flow/outline.tcl flow/tracks.tcl flow/route_layers.tcl flow/scan_replace_hook.tcl \
-		flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/taps.tcl $(wildcard flow/scan_replace.tcl)
+		flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/taps.tcl $(wildcard flow/scan_replace.tcl flow/scan_lib.tcl)
 	$(ORFS) clean_floorplan
 	$(ORFS) floorplan
 
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(PLACE_SETTINGS) \
-		flow/pins.tcl flow/scan_insert_hook.tcl $(wildcard flow/scan_insert.tcl)
+		flow/pins.tcl flow/scan_insert_hook.tcl flow/fanout_tree.tcl $(wildcard flow/scan_insert.tcl flow/scan_lib.tcl)
 	$(ORFS) clean_place
 	$(ORFS) $@
 
@@ -58,10 +58,10 @@ $(FLOW_STAMPS)/place_checked: $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_SDC) \
 	rm -f $@
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_checks.tcl RUN_LOG_NAME_STEM=3_3_place_checks \
 		IPP_SDC=$(CURDIR)/$(FLOW_SDC)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_3_check_floorplan \
-		IPP_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_3_place_report \
 		IPP_SDC=$(CURDIR)/$(FLOW_SDC)
 	IPP_LEFS="$(FLOW_LEFS)" IPP_DEF=$(FLOW_RESULTS)/3_3_place_gp.def IPP_PNG=$(FLOW_REPORTS)/3_3_place_gp.png \
 		klayout -zz -r flow/layout_image.py
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_3_check_floorplan \
+		IPP_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb
 	touch $@

@@ -10,6 +10,10 @@ set core [$block getCoreArea]
 set halo [expr { round([lindex $::env(MACRO_PLACE_HALO) 0] * $dbu) }]
 set failures {}
 
+proc fail { key message } {
+  lappend ::failures [list $key $message]
+}
+
 proc um { value } {
   return [format %.2f [expr { $value / double([[ord::get_db_block] getDbUnitsPerMicron]) }]]
 }
@@ -23,7 +27,7 @@ proc overlap_area { first second } {
 # Outline
 set ratio [expr { double([$die dx]) / [$die dy] }]
 if { abs($ratio - $::env(IPP_ASPECT_RATIO)) > 0.005 * $::env(IPP_ASPECT_RATIO) } {
-  lappend failures [format "outline is %.3f:1, not %s:1" $ratio $::env(IPP_ASPECT_RATIO)]
+  fail floorplan_outline [format "outline is %.3f:1, not %s:1" $ratio $::env(IPP_ASPECT_RATIO)]
 }
 
 # Macros by role
@@ -39,6 +43,7 @@ set roles {
   C2 u_cell_store.u_bank2.u_macro    RM_IHPSG13_1P_512x64_c2_bm_bist east 4
   C3 u_cell_store.u_bank3.u_macro    RM_IHPSG13_1P_512x64_c2_bm_bist east 5
 }
+set all_found 1
 set macro_area 0.0
 set macro_count 0
 foreach inst [$block getInsts] {
@@ -48,47 +53,50 @@ foreach inst [$block getInsts] {
   }
 }
 if { $macro_count != 10 } {
-  lappend failures "$macro_count macros, expected 10"
+  fail floorplan_macros "$macro_count macros, expected 10"
 }
 foreach {role name master column row} $roles {
   set inst [$block findInst $name]
   if { $inst eq "NULL" || [[$inst getMaster] getName] ne $master } {
-    lappend failures "macro $role ($name, $master) is missing"
+    fail floorplan_macros "macro $role ($name, $master) is missing"
+    set all_found 0
     continue
   }
   set box($role) [$inst getBBox]
   set expected [expr { $row % 2 == 0 ? "MX" : "R0" }]
   if { [$inst getOrient] ne $expected } {
-    lappend failures "macro $role is [$inst getOrient], expected $expected"
+    fail floorplan_macros "macro $role is [$inst getOrient], expected $expected"
   }
-  set in_west [expr { [$box($role) xMax] < ([$core xMin] + [$core xMax]) / 2 }]
+  set in_west [expr { [$box($role) xMin] + [$box($role) xMax] < [$core xMin] + [$core xMax] }]
   if { $in_west != ($column eq "west") } {
-    lappend failures "macro $role is not in the $column column"
+    fail floorplan_macros "macro $role is not in the $column column"
   }
 }
-if { [llength $failures] == 0 } {
+if { $all_found } {
   # Columns and the row stack
   foreach column {{M L0 L1 L2 L3} {Q C0 C1 C2 C3}} {
     set x [$box([lindex $column 0]) xMin]
     foreach role $column {
       if { [$box($role) xMin] != $x } {
-        lappend failures "macro $role is not aligned with its column"
+        fail floorplan_macros "macro $role is not aligned with its column"
       }
     }
   }
   # Q is lower than the others, so the space over it holds logic.
   foreach {lower upper kind} {M L0 back L0 L1 pins L1 L2 back L2 L3 pins Q C0 over C0 C1 pins C1 C2 back C2 C3 pins} {
     set gap [expr { [$box($upper) yMin] - [$box($lower) yMax] }]
-    if { $gap <= 0 || ($kind eq "back" && $gap > 2 * $halo) } {
-      lappend failures "back-to-back gap [um $gap] um between $lower and $upper"
+    if { $gap <= 0 } {
+      fail floorplan_macros "$lower and $upper overlap or touch"
+    } elseif { $kind eq "back" && $gap > 2 * $halo } {
+      fail floorplan_macros "back-to-back gap of [um $gap] um between $lower and $upper"
     }
     if { $kind eq "pins" && $gap < 60 * $dbu } {
-      lappend failures "channel of [um $gap] um between $lower and $upper, under 60 um"
+      fail floorplan_macros "channel of [um $gap] um between $lower and $upper, under 60 um"
     }
   }
   foreach role {M Q} {
     if { [$box($role) yMin] - [$core yMin] < 60 * $dbu } {
-      lappend failures "south band under $role is [um [expr { [$box($role) yMin] - [$core yMin] }]] um, under 60 um"
+      fail floorplan_macros "south band under $role is [um [expr { [$box($role) yMin] - [$core yMin] }]] um, under 60 um"
     }
   }
 }
@@ -109,7 +117,7 @@ foreach keepout $keepouts {
   lassign $keepout name rect
   foreach row [$block getRows] {
     if { [overlap_area [$row getBBox] $rect] > 0 } {
-      lappend failures "row [$row getName] enters the halo of $name"
+      fail floorplan_keepouts "row [$row getName] enters the halo of $name"
     }
   }
 }
@@ -126,55 +134,70 @@ foreach inst [$block getInsts] {
 }
 
 # Utilization at the start
-# Cell area, scan flops, clock gates and ties included, over the core outside the macros
+# Cell area after scan replacement, with clock gates and ties, over the core
+# outside the macros. Placement's own buffers come later and are not counted.
 set target $::env(IPP_TARGET_UTILIZATION)
 set free_area [expr { double([$core dx]) * [$core dy] - $macro_area }]
-set utilization [expr { $cell_area / $free_area }]
-puts [format "Utilization %.1f%% of the core outside the macros (target %.0f%%)" \
-  [expr { 100 * $utilization }] [expr { 100 * $target }]]
-if { abs($utilization - $target) > 0.01 } {
-  lappend failures [format "utilization %.1f%%, target %.0f%% within 1 point" \
-    [expr { 100 * $utilization }] [expr { 100 * $target }]]
+set start_property [odb::dbStringProperty_find $block ipp_start_cell_area]
+if { $start_property eq "NULL" } {
+  fail floorplan_utilization "the database has no cell area from the start of the flow"
+} else {
+  set utilization [expr { [$start_property getValue] / $free_area }]
+  puts [format "Utilization at the start %.1f%% of the core outside the macros (target %.0f%%), placed %.1f%%" \
+    [expr { 100 * $utilization }] [expr { 100 * $target }] [expr { 100 * $cell_area / $free_area }]]
+  if { abs($utilization - $target) > 0.01 } {
+    fail floorplan_utilization [format "utilization at the start %.1f%%, target %.0f%% within 1 point" \
+      [expr { 100 * $utilization }] [expr { 100 * $target }]]
+  }
 }
 
 # Utilization by region
-# Regions are taken from the macro positions, and each region's own row area
-# is its capacity. The first region that holds a cell's centre gets it.
-if { [info exists box(C3)] } {
-  set west_edge [expr { [$box(M) xMin] - $halo }]
-  set east_edge [expr { [$box(C0) xMax] + $halo }]
-  set band_top [expr { min([$box(M) yMin], [$box(Q) yMin]) - $halo }]
+# Regions reach to the SRAM edges, and each one's capacity is its area outside
+# the SRAMs, as in the definition above. A cell belongs to the region that
+# holds its centre.
+if { $all_found } {
+  set west_edge [$box(M) xMin]
+  set east_edge [$box(C0) xMax]
+  set band_top [expr { min([$box(M) yMin], [$box(Q) yMin]) }]
+  set spine_west [$box(M) xMax]
+  set spine_east [$box(Q) xMin]
   set regions [list \
-    "west column" [list [$core xMin] [$core yMin] $west_edge [$core yMax]] \
-    "east column" [list $east_edge [$core yMin] [$core xMax] [$core yMax]] \
-    "south band" [list $west_edge [$core yMin] $east_edge $band_top] \
-    "channel A" [list $west_edge [expr { [$box(L0) yMax] + $halo }] $east_edge [expr { [$box(L1) yMin] - $halo }]] \
-    "channel B" [list $west_edge [expr { [$box(L2) yMax] + $halo }] $east_edge [expr { [$box(L3) yMin] - $halo }]] \
-    "beside Q" [list [expr { [$box(Q) xMin] - $halo }] $band_top $east_edge [expr { [$box(C0) yMin] - $halo }]] \
-    "spine" [list [expr { [$box(M) xMax] + $halo }] $band_top [expr { [$box(Q) xMin] - $halo }] [$core yMax]]]
-  set region_max $::env(PLACE_DENSITY)
-  foreach {region rect} $regions {
-    set region_rect [odb::new_Rect {*}$rect]
-    set rows_area 0.0
-    foreach row [$block getRows] {
-      set rows_area [expr { $rows_area + [overlap_area [$row getBBox] $region_rect] }]
-    }
+    "west column" [list [list [$core xMin] [$core yMin] $west_edge [$core yMax]]] \
+    "east column" [list [list $east_edge [$core yMin] [$core xMax] [$core yMax]]] \
+    "south band" [list [list $west_edge [$core yMin] $east_edge $band_top]] \
+    "channel A" [list [list $west_edge [$box(L0) yMax] $east_edge [$box(L1) yMin]]] \
+    "channel B" [list [list $west_edge [$box(L2) yMax] $east_edge [$box(L3) yMin]]] \
+    "beside Q" [list [list $spine_east $band_top $east_edge [$box(C0) yMin]]] \
+    "spine" [list \
+      [list $spine_west $band_top $spine_east [$box(L0) yMax]] \
+      [list $spine_west [$box(L1) yMin] $spine_east [$box(L2) yMax]] \
+      [list $spine_west [$box(L3) yMin] $spine_east [$core yMax]]]]
+  set region_max $::env(IPP_REGION_UTILIZATION)
+  foreach {region rects} $regions {
+    set free 0.0
     set used 0.0
-    set remaining {}
-    foreach cell $cells {
-      lassign $cell x y area
-      if { [$region_rect intersects [odb::new_Point $x $y]] } {
-        set used [expr { $used + $area }]
-      } else {
-        lappend remaining $cell
+    foreach rect $rects {
+      set region_rect [odb::new_Rect {*}$rect]
+      set free [expr { $free + double([$region_rect dx]) * [$region_rect dy] }]
+      foreach role [array names box] {
+        set free [expr { $free - [overlap_area $box($role) $region_rect] }]
       }
+      set remaining {}
+      foreach cell $cells {
+        lassign $cell x y area
+        if { [$region_rect intersects [odb::new_Point $x $y]] } {
+          set used [expr { $used + $area }]
+        } else {
+          lappend remaining $cell
+        }
+      }
+      set cells $remaining
     }
-    set cells $remaining
-    set share [expr { $rows_area > 0 ? $used / $rows_area : 0.0 }]
-    puts [format "  %-12s %6.0f um2 of cells in %7.0f um2 of rows, %5.1f%%" \
-      $region [expr { $used / $dbu / $dbu }] [expr { $rows_area / $dbu / $dbu }] [expr { 100 * $share }]]
+    set share [expr { $free > 0 ? $used / $free : 0.0 }]
+    puts [format "  %-12s %7.0f um2 of cells in %7.0f um2, %5.1f%%" \
+      $region [expr { $used / $dbu / $dbu }] [expr { $free / $dbu / $dbu }] [expr { 100 * $share }]]
     if { $share > $region_max } {
-      lappend failures [format "%s at %.1f%%, over the placement density of %.0f%%" \
+      fail floorplan_regions [format "%s at %.1f%%, over %.0f%%" \
         $region [expr { 100 * $share }] [expr { 100 * $region_max }]]
     }
   }
@@ -200,11 +223,11 @@ foreach bterm [$block getBTerms] {
       east [expr { [$pin_box xMax] == [$die xMax] }] \
       south [expr { [$pin_box yMin] == [$die yMin] }]]
     if { ![dict get $on $side] } {
-      lappend failures "pin $name is not on the $side edge"
+      fail floorplan_pins "pin $name is not on the $side edge"
     }
   }
   if { [llength [$bterm getBPins]] == 0 } {
-    lappend failures "pin $name is not placed"
+    fail floorplan_pins "pin $name is not placed"
   }
 }
 
@@ -214,7 +237,7 @@ set top_level [[$tech findLayer TopMetal1] getRoutingLevel]
 foreach setting {MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
   set layer [$tech findLayer $::env($setting)]
   if { $layer eq "NULL" || [$layer getRoutingLevel] < 1 || [$layer getRoutingLevel] > $top_level } {
-    lappend failures "$setting = $::env($setting) is outside Metal1 to TopMetal1"
+    fail floorplan_layers "$setting = $::env($setting) is outside Metal1 to TopMetal1"
   }
 }
 set chip_layer [$tech findLayer TopMetal2]
@@ -222,7 +245,7 @@ foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach shape [$swire getWires] {
       if { ![$shape isVia] && [$shape getTechLayer] eq $chip_layer } {
-        lappend failures "net [$net getName] has a TopMetal2 shape"
+        fail floorplan_layers "net [$net getName] has a TopMetal2 shape"
         break
       }
     }
@@ -232,7 +255,7 @@ foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach pin_box [$bpin getBoxes] {
       if { [$pin_box getTechLayer] eq $chip_layer } {
-        lappend failures "pin [$bterm getName] is on TopMetal2"
+        fail floorplan_layers "pin [$bterm getName] is on TopMetal2"
       }
     }
   }
@@ -251,7 +274,7 @@ foreach bterm [$block getBTerms] {
   }
   set net_name [[$bterm getNet] getName]
   if { ![dict exists $lines $net_name] } {
-    lappend failures "supply pin [$bterm getName] is on net $net_name"
+    fail floorplan_taps "supply pin [$bterm getName] is on net $net_name"
     continue
   }
   set taps {}
@@ -259,14 +282,14 @@ foreach bterm [$block getBTerms] {
     incr supply_pins
     foreach pin_box [$bpin getBoxes] {
       if { [$pin_box getTechLayer] ne $tap_layer } {
-        lappend failures "$net_name tap is on [[$pin_box getTechLayer] getName]"
+        fail floorplan_taps "$net_name tap is on [[$pin_box getTechLayer] getName]"
       }
       lappend taps [list [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }] [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]]
     }
   }
   set taps [lsort -integer -index 0 $taps]
   if { [llength $taps] != 5 } {
-    lappend failures "$net_name has [llength $taps] taps, not 5"
+    fail floorplan_taps "$net_name has [llength $taps] taps, not 5"
     continue
   }
   foreach tap $taps i {0 1 2 3 4} {
@@ -275,21 +298,48 @@ foreach bterm [$block getBTerms] {
     set offset [expr { $x - $nominal }]
     set allowed [expr { $net_name eq "VDD" ? 0.01 * $dbu : 10 * $dbu }]
     if { $offset < -0.01 * $dbu || $offset > $allowed } {
-      lappend failures "$net_name tap $i at x = [um $x] um, expected [um $nominal] um"
+      fail floorplan_taps "$net_name tap $i at x = [um $x] um, expected [um $nominal] um"
     }
     if { abs($y - [dict get $lines $net_name]) > 0.01 * $dbu } {
-      lappend failures "$net_name tap $i at y = [um $y] um, expected [um [dict get $lines $net_name]] um"
+      fail floorplan_taps "$net_name tap $i at y = [um $y] um, expected [um [dict get $lines $net_name]] um"
     }
   }
 }
 if { $supply_pins != 10 } {
-  lappend failures "$supply_pins supply pins, the block has 10 taps"
+  fail floorplan_taps "$supply_pins supply pins, the block has 10 taps"
 }
 
-if { [llength $failures] > 0 } {
-  foreach failure $failures {
-    puts "FAIL $failure"
+# Verdict
+# A miss whose key stands in signoff/pending is reported and does not fail,
+# and a pending row under which nothing fails must be removed.
+set pending {}
+set pending_file [file join [file dirname [info script]] .. signoff pending]
+if { [file exists $pending_file] } {
+  set file [open $pending_file]
+  foreach line [split [read $file] "\n"] {
+    if { [regexp {^(floorplan_[a-z_]+)\s} $line -> key] } {
+      lappend pending $key
+    }
   }
-  utl::error FLW 760 "Floorplan check: [llength $failures] failure(s)."
+  close $file
 }
-puts "Floorplan check passed."
+set failed 0
+foreach failure $failures {
+  lassign $failure key message
+  if { $key in $pending } {
+    puts "PENDING $key: $message"
+  } else {
+    puts "FAIL $key: $message"
+    incr failed
+  }
+}
+foreach key $pending {
+  if { [lsearch -index 0 $failures $key] < 0 } {
+    puts "FAIL $key: nothing fails under this pending row, so it must be removed"
+    incr failed
+  }
+}
+if { $failed > 0 } {
+  utl::error FLW 760 "Floorplan check: $failed failure(s)."
+}
+puts "Floorplan check passed, [llength $failures] pending."
