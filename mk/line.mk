@@ -23,7 +23,7 @@ test-line: lint-line
 	for seed in $(LINE_SEEDS); do \
 		vvp -n $(LINE_BUILD)/lane_rx.vvp +seed=$$seed > $(LINE_BUILD)/lane_rx_$$seed.log; \
 		vvp -n $(LINE_BUILD)/fifo.vvp +seed=$$seed > $(LINE_BUILD)/fifo_$$seed.log; \
-		$(LINE_BUILD)/delineate/delineate +seed=$$seed > $(LINE_BUILD)/delineate_$$seed.log; \
+		$(LINE_BUILD)/delineate/delineate +verilator+seed+$$seed +seed=$$seed > $(LINE_BUILD)/delineate_$$seed.log; \
 		for test in lane_rx fifo delineate; do \
 			grep -h "^TEST" $(LINE_BUILD)/$${test}_$$seed.log | sed "s/$$/ (seed $$seed)/"; \
 			grep -q "^TEST PASS $$test" $(LINE_BUILD)/$${test}_$$seed.log || exit 1; \

@@ -81,9 +81,7 @@ module ipp_cell_delineate (
     wire       payload = tracking & (phase < 4'd12);
     wire       lost = check & ~check_ok & ((state == PRESYNC) | (count == ALPHA - 3'd1));
 
-    // After a failed check, hunting goes on from the next byte of the same window.
-    wire [3:0] hunt_mask = (state == HUNT) ? 4'b1111 : (4'b1110 << next_offset);
-    wire [3:0] hunt_hit = hec_ok & hunt_mask & {4{(state == HUNT) ? prev_valid : lost}};
+    wire [3:0] hunt_hit = hec_ok & {4{(state == HUNT) & prev_valid}};
     wire       found = |hunt_hit;
     wire [1:0] found_offset = hunt_hit[0] ? 2'd0 : hunt_hit[1] ? 2'd1 : hunt_hit[2] ? 2'd2 : 2'd3;
 
@@ -99,6 +97,8 @@ module ipp_cell_delineate (
             ev_sync_loss <= word_valid & lost & (state == SYNC);
             if (word_valid) begin
                 prev_valid <= 1'b1;
+                // After a failed check, hunting starts with the headers that
+                // begin in the word holding the failed HEC byte.
                 if (found) begin
                     state <= PRESYNC;
                     offset <= found_offset;

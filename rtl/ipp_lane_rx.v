@@ -2,7 +2,7 @@
 // into its own 8-entry buffer. While unaligned a lane drops bytes from its head
 // until the head is marked, and once all four heads are marked the lanes pop
 // together, one word per cycle. A word with mixed marker flags or a buffer
-// overflow is an alignment error and starts the alignment again.
+// overflow is an alignment error, which empties all four buffers.
 module ipp_lane_rx (
     input  wire        clk,
     input  wire        rst_n,
@@ -41,16 +41,18 @@ module ipp_lane_rx (
     wire [3:0]  full;
     wire [3:0]  overflow;
     wire [3:0]  pop;
-    wire        flush;
 
     wire all_ready = &nonempty;
     wire all_marked = &head_mark;
     wire none_marked = ~|head_mark;
     wire word_out = all_ready & (all_marked | (aligned & none_marked));
     wire mismatch = aligned & all_ready & ~all_marked & ~none_marked;
-    wire discard = ~aligned | mismatch;
+    wire restart = mismatch | (|overflow);
 
-    assign flush = |overflow;
+    // A restart empties a buffer by moving its read pointer up to the write
+    // pointer. The byte arriving with a mismatch is kept, because it follows
+    // the word in question, and a byte arriving with an overflow is dropped.
+    wire keep_byte = mismatch | ~(|overflow);
 
     genvar lane;
     generate
@@ -64,20 +66,19 @@ module ipp_lane_rx (
             assign full[lane] = (wr_ptr ^ rd_ptr) == 4'b1000;
             assign head[9*lane +: 9] = entries[9*rd_ptr[2:0] +: 9];
             assign head_mark[lane] = head[9*lane + 8];
-            assign pop[lane] = word_out | (discard & nonempty[lane] & ~head_mark[lane]);
+            assign pop[lane] = word_out | (~aligned & nonempty[lane] & ~head_mark[lane]);
             assign overflow[lane] = push & full[lane] & ~pop[lane];
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
                     wr_ptr <= 4'd0;
                     rd_ptr <= 4'd0;
-                end else if (flush) begin
-                    wr_ptr <= 4'd0;
-                    rd_ptr <= 4'd0;
                 end else begin
-                    if (push)
+                    if (push & keep_byte)
                         wr_ptr <= wr_ptr + 4'd1;
-                    if (pop[lane])
+                    if (restart)
+                        rd_ptr <= wr_ptr;
+                    else if (pop[lane])
                         rd_ptr <= rd_ptr + 4'd1;
                 end
             end
@@ -102,17 +103,16 @@ module ipp_lane_rx (
         end
     endgenerate
 
-    // An overflow right after a mismatch belongs to the same error. The error
-    // also crosses to the core as a toggle, which needs a cycle between events.
+    // alignment state and error
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             aligned <= 1'b0;
             align_error <= 1'b0;
             word_valid <= 1'b0;
         end else begin
-            align_error <= (flush | mismatch) & ~align_error;
+            align_error <= restart;
             word_valid <= word_out;
-            if (flush | mismatch)
+            if (restart)
                 aligned <= 1'b0;
             else if (word_out)
                 aligned <= 1'b1;

@@ -213,7 +213,8 @@ module delineate_tb;
 
     // Byte-level reference: hunting position by position, checks 53 bytes
     // apart, and the payload descrambled bit by bit after every header that
-    // leaves PRESYNC or SYNC in place.
+    // leaves PRESYNC or SYNC in place. After a failed check, hunting starts at
+    // the word that holds the failed HEC byte.
     reg [42:0] descrambler;
     reg [7:0]  expect_payload [0:MAX_CELLS*48-1];
 
@@ -283,7 +284,7 @@ module delineate_tb;
                     if (phase == 1) begin
                         if (syndrome != 8'h00) begin
                             phase = 0;
-                            position = header_pos + 1;
+                            position = (header_pos + 4) - (header_pos + 4) % 4;
                         end else begin
                             count = count + 1;
                             if (count == 6) begin
@@ -313,7 +314,7 @@ module delineate_tb;
                         if (count == 7) begin
                             expect_loss = expect_loss + 1;
                             phase = 0;
-                            position = header_pos + 1;
+                            position = (header_pos + 4) - (header_pos + 4) % 4;
                         end
                     end
                     correction = (syndrome == 8'h00) ? 1 : 0;

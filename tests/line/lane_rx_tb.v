@@ -70,8 +70,81 @@ module lane_rx_tb;
         end
     endfunction
 
+    // Reference of the alignment rule, one step per line clock on the port
+    // values: buffers of 8 bytes, unmarked heads dropped while unaligned, and
+    // every error empties all four buffers.
+    reg [8:0]  model_buffer [0:63];
+    integer    model_length [0:3];
+    integer    model_aligned;
+    integer    model_errors;
+    reg [31:0] model_word [0:4095];
+    integer    model_words;
+    integer    rtl_words;
+
+    task model_step;
+        reg [31:0] word;
+        reg [3:0]  marks;
+        integer lane;
+        integer n;
+        integer ready;
+        integer overflow;
+        begin
+            for (lane = 0; lane < 4; lane = lane + 1) begin
+                if (lane_valid[lane]) begin
+                    model_buffer[16*lane + model_length[lane]] = {lane_mark[lane], lane_data[8*lane +: 8]};
+                    model_length[lane] = model_length[lane] + 1;
+                end
+                while (!model_aligned && model_length[lane] > 0 && !model_buffer[16*lane][8]) begin
+                    for (n = 0; n < 15; n = n + 1)
+                        model_buffer[16*lane + n] = model_buffer[16*lane + n + 1];
+                    model_length[lane] = model_length[lane] - 1;
+                end
+            end
+
+            overflow = 0;
+            ready = 1;
+            for (lane = 0; lane < 4; lane = lane + 1) begin
+                overflow = overflow | (model_length[lane] > 8);
+                ready = ready & (model_length[lane] > 0);
+            end
+
+            if (overflow) begin
+                model_errors = model_errors + 1;
+                model_aligned = 0;
+                for (lane = 0; lane < 4; lane = lane + 1)
+                    model_length[lane] = 0;
+            end else if (ready) begin
+                model_aligned = 1;
+                for (lane = 0; lane < 4; lane = lane + 1) begin
+                    word[31 - 8*lane -: 8] = model_buffer[16*lane][7:0];
+                    marks[lane] = model_buffer[16*lane][8];
+                    for (n = 0; n < 15; n = n + 1)
+                        model_buffer[16*lane + n] = model_buffer[16*lane + n + 1];
+                    model_length[lane] = model_length[lane] - 1;
+                end
+                if (marks != 4'b0000 && marks != 4'b1111) begin
+                    model_errors = model_errors + 1;
+                    model_aligned = 0;
+                    for (lane = 0; lane < 4; lane = lane + 1)
+                        model_length[lane] = 0;
+                end else begin
+                    model_word[model_words] = word;
+                    model_words = model_words + 1;
+                end
+            end
+        end
+    endtask
+
     always @(posedge clk) begin
         if (rst_n) begin
+            if (word_valid) begin
+                if (rtl_words >= model_words || word_data !== model_word[rtl_words]) begin
+                    $display("ERROR case %0d cycle %0d: word %0d is %h, the reference has %h", case_n, cycle,
+                             rtl_words, word_data, model_word[rtl_words]);
+                    errors = errors + 1;
+                end
+                rtl_words = rtl_words + 1;
+            end
             if (align_error) begin
                 align_errors = align_errors + 1;
                 if (first_aligned < 0)
@@ -83,7 +156,8 @@ module lane_rx_tb;
             end
             if (aligned && first_aligned < 0)
                 first_aligned = cycle;
-            // words between a slip and its marker are mixed and go unchecked
+            // Words between a slip and its marker are mixed and are left to the
+            // reference. The others must be source words in order from a marked one.
             if (word_valid && slipped == 0) begin
                 if (!must_align) begin
                     $display("ERROR case %0d: word passed with a skew that cannot align", case_n);
@@ -131,6 +205,12 @@ module lane_rx_tb;
             expect_index = -1;
             slipped = 0;
             slip_done = 0;
+            for (i = 0; i < 4; i = i + 1)
+                model_length[i] = 0;
+            model_aligned = 0;
+            model_errors = 0;
+            model_words = 0;
+            rtl_words = 0;
             next_mark = $urandom % 40;
             for (i = 0; i < 16; i = i + 1)
                 history[i] = 34'd0;
@@ -156,14 +236,13 @@ module lane_rx_tb;
                     history[i] = history[i-1];
                 history[0] = {valid, mark, word};
 
-                // A slip repeats or drops one unmarked byte of a lane. Losing or
-                // repeating a marked byte costs a second error, an overflow.
+                // a slip repeats or drops one byte of a lane, never a gap
                 if (cycle >= SLIP_CYCLE && slip != 0 && !slip_done) begin
-                    if (slip == 15 && history[delay[slip_lane]][33:32] == 2'b10) begin
+                    if (slip == 15 && history[delay[slip_lane]][33]) begin
                         delay[slip_lane] = delay[slip_lane] - 1;
                         slip_done = 1;
                         slipped = 1;
-                    end else if (slip == 1 && history[delay[slip_lane] + 1][33:32] == 2'b10) begin
+                    end else if (slip == 1 && history[delay[slip_lane] + 1][33]) begin
                         delay[slip_lane] = delay[slip_lane] + 1;
                         slip_done = 1;
                         slipped = 1;
@@ -176,6 +255,21 @@ module lane_rx_tb;
                     for (k = 0; k < 8; k = k + 1)
                         lane_data[8*i + k] = history[delay[i]][31 - 8*i - 7 + k];
                 end
+                if (rst_n)
+                    model_step;
+            end
+            repeat (4) begin
+                @(negedge clk);
+                lane_valid = 4'd0;
+                lane_mark = 4'd0;
+                model_step;
+            end
+            repeat (4) @(negedge clk);
+
+            if (model_errors != align_errors || model_words != rtl_words) begin
+                $display("ERROR case %0d: %0d errors and %0d words, the reference has %0d and %0d", case_n,
+                         align_errors, rtl_words, model_errors, model_words);
+                errors = errors + 1;
             end
 
             if (must_align) begin
@@ -183,7 +277,7 @@ module lane_rx_tb;
                     $display("ERROR case %0d: aligned in cycle %0d after %0d errors", case_n, first_aligned, errors_before_align);
                     errors = errors + 1;
                 end
-                if (errors_after_align != (slip != 0 ? 1 : 0) || !aligned) begin
+                if ((slip != 0 ? errors_after_align < 1 : errors_after_align != 0) || !aligned) begin
                     $display("ERROR case %0d: %0d errors once aligned, aligned %b at the end", case_n, errors_after_align, aligned);
                     errors = errors + 1;
                 end
