@@ -57,7 +57,8 @@ least one cycle before any pointer change caused by the same reset, even when
 the flag's first stage misses an edge and a pointer bit's does not. On the flag,
 a side stops, clears its own pointer and waits until the flag drops. The write
 side then starts again only at the start of a cell, and the core abandons a cell
-that it had begun and keeps its slot for the next one.
+that it had begun and keeps its slot for the next one. Cells and line events
+that arrive while the write side is stopped are lost without being counted.
 
 After the core reset, and after each memory test, the lookup unit writes zero to
 all 512 sets of the four ways, and the queue manager links all 256 slots into
@@ -334,7 +335,7 @@ that returns the unit to its state after reset, without resetting counters.
      - cell words from delineation
    * - ``wr_events[5:0]``, ``wr_status[2:0]``
      - in
-     - line events (cell, corrected, HEC discard, idle, sync loss, align error) and status (aligned, state)
+     - line events (cell, corrected, HEC discard, idle, sync loss, align error) and status (aligned, state). An event never repeats in the next line cycle, because each crosses as a toggle.
    * - ``rd_clk``, ``rd_rst_n``
      - in
      - core clock and released core reset
@@ -346,7 +347,7 @@ that returns the unit to its state after reset, without resetting counters.
      - pop the head word
    * - ``rd_flush``
      - out
-     - the line side is, or has just been, in reset: abandon the cell in progress
+     - the line side is, or has just been, in reset: abandon the cell in progress. ``rd_valid`` is low while it is high.
    * - ``rd_events[6:0]``, ``rd_status[2:0]``
      - out
      - the line events as core pulses, with the FIFO drop as bit 6, and the status synchronized
