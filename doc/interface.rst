@@ -112,8 +112,9 @@ a lane buffer overflow, is an alignment error: the error is counted
 (``CNT_ALIGN_ERR``) and alignment starts again. On an error the four lane
 buffers are emptied, the word in question is lost, and each lane waits for its
 next marked byte. Cell delineation is not reset by an alignment error. A skew of
-up to 6 line clocks is always absorbed; a skew of 8 or more overflows a lane
-buffer and never aligns.
+up to 6 line clocks is always absorbed. When every cycle carries a byte, a skew
+of 8 or more overflows a lane buffer and never aligns. With gaps in the stream
+such a skew can align for a while and fail again.
 
 Cell delineation
 ~~~~~~~~~~~~~~~~
