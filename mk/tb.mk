@@ -1,0 +1,44 @@
+# Top-level testbench in Verilator, run as the sign-off bench check runs it
+TB_DIR := $(BUILD)/tb
+TB_BIN := $(TB_DIR)/obj/Vipp_tb
+TB_SOURCES := tb/ipp_tb.sv $(wildcard tb/*.svh)
+TB_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+TB_THREADS ?= 2
+
+.PHONY: tb tb-build
+
+tb-build: $(TB_BIN)
+
+$(TB_BIN): $(TB_SOURCES) $(RTL_FILES) $(CELL_MODELS) design.json
+	mkdir -p $(TB_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+		--timescale 1ns/1ps -DFUNCTIONAL -Itb \
+		--top-module ipp_tb --Mdir $(TB_DIR)/obj --build-jobs $(TB_THREADS) \
+		$(CELL_MODELS) $(SRAM_MODELS) $(RTL_FILES) tb/ipp_tb.sv > $(TB_DIR)/build.log 2>&1 \
+		|| { tail -40 $(TB_DIR)/build.log; exit 1; }
+
+# One line per run: name, verdict and seconds. Verilator's closing report is
+# not part of the verdict. A run listed in tb/pending may fail.
+tb: $(TB_BIN)
+	@mkdir -p $(TB_DIR)/logs
+	@python3 -c 'import json; [print(a) for a in json.load(open("design.json"))["bench"]["plusargs"]]' > $(TB_DIR)/runs.txt
+	@failed=0; total_start=$$(date +%s.%N); \
+	while read -r args; do \
+		name=$$(echo "$$args" | sed 's/+//g; s/ /,/g'); \
+		log=$(TB_DIR)/logs/$$name.log; \
+		start=$$(date +%s.%N); \
+		$(TB_BIN) $$args +period_ns=$(TB_PERIOD) > $$log 2>&1 < /dev/null; \
+		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+		last=$$(grep -vE '^(- |FIGURE )' $$log | grep -v '^[[:space:]]*$$' | tail -n 1); \
+		if [ "$$last" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error|Assertion failed' $$log; then \
+			verdict=pass; \
+		elif grep -q "^ipp:bench:$$name[[:space:]]" tb/pending 2>/dev/null; then \
+			verdict="fail (pending)"; \
+		else \
+			verdict=FAIL; failed=1; \
+		fi; \
+		printf '%-28s %-15s %6.2f s\n' "$$name" "$$verdict" "$$seconds"; \
+		grep -h '^FIGURE' $$log || true; \
+	done < $(TB_DIR)/runs.txt; \
+	printf 'all runs %.2f s\n' "$$(echo "$$(date +%s.%N) - $$total_start" | bc)"; \
+	exit $$failed
