@@ -72,7 +72,7 @@ the height. The core is then rounded up to whole rows (3.78 µm) and sites
 (0.48 µm), and the die width to a multiple of 0.15 µm, so that the TopMetal1
 strap pitch of W/30 falls on the 5 nm manufacturing grid.
 
-In the run ``depth64`` (``RECYCLE_DEPTH`` = 64, 18,160 cells) the cells with
+In the run place-4 (``RECYCLE_DEPTH`` of 64, 18,129 cells) the cells with
 scan came to 461,375 µm², for which 56% asks a core of 2,202,932 µm², a die of
 about 1,904 by 1,190 µm. The side columns then need 205.5 and 80 µm, the width
 bound gives a core of 1,945.4 µm, and the die is 1,965.60 by 1,229.76 µm
@@ -136,7 +136,7 @@ in the plan's ratio of 100 to 85 to 85, except that a channel gets at least
 80 µm and the band takes the rest. A channel holds the read registers of four
 SRAMs (256 flops) and the way compare, and it must also take the 348 signal
 pins of each of the two SRAMs that face it in each column, so 80 µm is the
-least that we allow. In the run ``depth64`` the height left was 1,209.60 −
+least that we allow. In the run place-4 the height left was 1,209.60 −
 956.70 − 7.56 = 245.34 µm, which gives channels of 80 µm and a band of
 85.3 µm.
 
@@ -146,7 +146,7 @@ SRAMs, so ``flow/outline.tcl`` charges each gate to the unit of the first named
 register or SRAM that it feeds. The west column holds link receive,
 delineation and the ingress FIFO, and the east column the transmit stage.
 
-.. list-table:: Column widths in the run ``depth64``
+.. list-table:: Column widths in the run place-4
    :header-rows: 1
 
    * - Column
@@ -222,7 +222,7 @@ Power grid
    * - TopMetal1
      - north-south, VDD and VSS side by side
      - 4.0
-     - W/30 (65.52 in ``depth64``)
+     - W/30 (65.52 in place-4)
      - Metal1, Metal5
 
 The SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins run north to south on
@@ -259,7 +259,7 @@ other net, as 37.8 µm, for these reasons:
   fed far off centre.
 * It is ten cell rows, so both lines keep the same place relative to the rails.
 
-.. list-table:: Tap positions in the run ``depth64`` (µm from the die origin)
+.. list-table:: Tap positions in the run place-4 (µm from the die origin)
    :header-rows: 1
 
    * - Tap

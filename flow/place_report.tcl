@@ -14,35 +14,38 @@ set_timing_derate -late 1.05
 set report_file $::env(REPORTS_DIR)/3_3_place_timing.rpt
 set report [open $report_file w]
 
-# Worst and total slack per clock
-puts $report "Setup at slow and hold at fast, per capturing clock (ns)"
-puts $report [format "%-10s %9s %10s %10s %9s" clock period wns tns hold]
-set clocks {}
-foreach clock_object [all_clocks] {
-  lappend clocks [get_name $clock_object]
-}
-foreach clock [lsort $clocks] {
-  set period [get_property [get_clocks $clock] period]
+# Worst and total slack per path group
+# A group is named after its capturing clock, except for the max-delay,
+# recovery and clock-gating checks.
+puts $report "Setup at slow and hold at fast, per path group (ns)"
+puts $report [format "%-14s %9s %10s %10s %9s" group period wns tns hold]
+foreach group [sta::path_group_names] {
+  if { $group eq "unconstrained" } {
+    continue
+  }
+  set clock [get_clocks -quiet $group]
+  set period [expr { [llength $clock] ? [format %.4f [get_property $clock period]] : "" }]
   set wns ""
-  foreach path [find_timing_paths -path_group $clock -path_delay max -corner slow -group_path_count 1] {
+  foreach path [find_timing_paths -path_group [list $group] -path_delay max -corner slow -group_path_count 1] {
     set wns [format %.3f [get_property $path slack]]
   }
   set tns 0.0
-  foreach path [find_timing_paths -path_group $clock -path_delay max -corner slow \
+  foreach path [find_timing_paths -path_group [list $group] -path_delay max -corner slow \
       -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0] {
     set tns [expr { $tns + [get_property $path slack] }]
   }
   set hold ""
-  foreach path [find_timing_paths -path_group $clock -path_delay min -corner fast -group_path_count 1] {
+  foreach path [find_timing_paths -path_group [list $group] -path_delay min -corner fast -group_path_count 1] {
     set hold [format %.3f [get_property $path slack]]
   }
-  puts $report [format "%-10s %9.4f %10s %10.2f %9s" $clock $period $wns $tns $hold]
+  puts $report [format "%-14s %9s %10s %10.2f %9s" $group $period $wns $tns $hold]
 }
 
 # Worst setup paths with their logic depth
 # Depth counts the cell arcs between launch and capture, buffers included.
 puts $report "\nWorst setup endpoints at slow"
 puts $report [format "%8s %5s  %-50s %s" slack depth startpoint endpoint]
+set rows {}
 foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 40 -endpoint_path_count 1] {
   set depth 0
   foreach point [get_property $path points] {
@@ -51,8 +54,11 @@ foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 4
       incr depth
     }
   }
-  puts $report [format "%8.3f %5d  %-50s %s" [get_property $path slack] [expr { $depth - 1 }] \
+  lappend rows [list [get_property $path slack] [expr { $depth - 1 }] \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+foreach row [lrange [lsort -real -index 0 $rows] 0 39] {
+  puts $report [format "%8.3f %5d  %-50s %s" {*}$row]
 }
 puts $report ""
 close $report

@@ -48,8 +48,8 @@ Choice
 Every depth gives about half the estimate, and 64 comes nearest, so we choose
 64. The count rises by about 52 cells and 1,170 µm² per recycling entry. The
 depth is the RTL's default parameter, so that the testbench, the equivalence
-check and the flow see the same design. Until the default in ``ipp.v`` is
-raised, the flow builds 64 only when run with ``RECYCLE_DEPTH=64``.
+check and the flow see the same design, and ``ipp.v`` now has 64 as its
+default. ``RECYCLE_DEPTH`` on the make command line serves sizing trials only.
 
 Note that the low count leaves the floorplan larger than its 56% rule asks
 (see the placement runs): the ten SRAM rows and their channels, not the
