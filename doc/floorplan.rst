@@ -77,9 +77,13 @@ scan came to 461,375 µm², for which 56% asks a core of 2,202,932 µm², a die 
 about 1,904 by 1,190 µm. The side columns then need 205.5 and 80 µm, the width
 bound gives a core of 1,945.4 µm, and the die is 1,965.60 by 1,229.76 µm
 (core 1,945.44 by 1,209.60 µm). Its utilization at the start is 47.7%. Note
-that the 56% target is missed by the RTL's size, not by the floorplan. At half
-the estimated cell count, no outline that holds the SRAM stack at 1.6:1 can
-reach it, and the miss stands on the pending list. Until RTL freeze the
+that the 56% target is missed by the RTL's size. At half the estimated cell
+count, the core for 56% would be 1,883.5 by 1,169.7 µm. That leaves 205 µm
+of height for the band and both channels (about 75, 65 and 65 µm) and, next
+to the two SRAM columns and a 213 µm west column, only 62 µm for the spine and
+the east column together. We judge that too little for the SRAM pins and the
+grid, keep the sizes below until global routing shows what the channels need,
+and let the miss stand on the pending list. Until RTL freeze the
 outline follows the netlist; at freeze ``IPP_DIE_WIDTH`` and
 ``IPP_DIE_HEIGHT`` in ``flow/config.mk`` fix it.
 
