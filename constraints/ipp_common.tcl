@@ -128,6 +128,7 @@ if {$ipp_mode in {shift capture}} {
 }
 
 # Scan ports, chain c in group c / 2
+# Every chain ends on a core_clk or aclk flop, whose output toggles with the logic in func.
 foreach chain {0 1 2 3 4 5 6 7} {
     set group [expr {$chain / 2}]
     set chain_in [get_ports "scan_in\[$chain\]"]
@@ -138,11 +139,11 @@ foreach chain {0 1 2 3 4 5 6 7} {
         set_output_delay {*}$scan_outside($group) -max 5.0 $chain_out -add_delay
         set_output_delay {*}$scan_outside($group) -min 0.0 $chain_out -add_delay
     }
-    if {$functional} {
-        set_input_delay {*}$core_outside -max 4.0 $chain_in -add_delay
-        set_input_delay {*}$core_outside -min 0.0 $chain_in -add_delay
-        set_output_delay {*}$core_outside -max 4.0 $chain_out -add_delay
-        set_output_delay {*}$core_outside -min 0.0 $chain_out -add_delay
+    if {$ipp_mode eq "func"} {
+        set_input_delay {*}$core_outside -max 4.0 $chain_in
+        set_input_delay {*}$core_outside -min 0.0 $chain_in
+        set_output_delay {*}$core_outside -max 4.0 $chain_out
+        set_output_delay {*}$core_outside -min 0.0 $chain_out
     }
 }
 

@@ -86,13 +86,20 @@ Within a group the flops are ordered by clock domain, first ``line_clk``, then
 ``core_clk``, then ``aclk``, and within a domain along a serpentine of 40 µm
 bands (west to east in even bands, east to west in odd ones). Each domain's run
 is split in half between the group's two chains, so the two chains differ by one
-flop at most, and every chain ends in ``core_clk`` or ``aclk``.
+flop at most, and a chain changes domain at most twice.
 
-The order is chosen for timing in ``func``, where SCD paths are timed too. A hop
-from ``line_clk`` to ``core_clk`` falls under the crossing bound, a hop from
-``core_clk`` to ``aclk`` is an ordinary synchronous path, and ``scan_out`` is
-budgeted against ``core_clk``. A direct hop from ``line_clk`` to ``aclk`` never
-occurs, because every group has ``core_clk`` flops.
+The order matters in ``func``, because the kit's scan flops check SCD whatever
+SCE holds, so the chain hops are timed there too. A hop from ``line_clk`` to
+``core_clk`` falls under the crossing bound, and a hop from ``core_clk`` to
+``aclk`` is an ordinary synchronous path. A hop between ``line_clk`` and
+``aclk`` never occurs, because every group has ``core_clk`` flops. Every chain
+ends in ``core_clk`` or ``aclk``, so ``scan_out`` can be budgeted against
+``core_clk``.
+
+Note that the ``core_clk`` to ``aclk`` hop passes a lockup latch that opens on
+the falling edge of ``core_clk``, which leaves half a core period to the next
+``aclk`` edge in ``func``. It fits when the two trees arrive within about 1 ns
+of each other, which the ``aclk`` window needs anyway.
 
 A synchronizer stage other than the last must feed only the next stage. The step
 therefore never ends a chain on such a stage, nor puts one in front of a lockup
@@ -184,7 +191,7 @@ for the functional clocks. In both test modes the ports have budgets of our own:
      - 0 to 5.0 ns
      - 0 to 5.0 ns
 
-In ``func``, ``scan_in`` and ``scan_out`` (whose last flop toggles with the
+In ``func``, ``scan_in``, ``scan_out`` (whose last flop toggles with the
 logic), ``mbist_done`` and ``mbist_fail`` have 0 to 4.0 ns against ``core_clk``.
 All delays count from the mean clock arrival at the registers
 (``at_mean_arrival``).
@@ -258,10 +265,12 @@ the routed database). It fails when any of these does not hold:
 Results
 -------
 
-The first run on the full RTL went through global placement with the flow's
-settings, scan on, and the die fixed at 2040 by 1275.12 µm. ``make check-scan``
-passed on its placed database, which had 4,363 scan flops and one idle register
-off the chains (the ten wrappers' ``idle_q``, merged by synthesis).
+The first runs on the full RTL went through global placement with the flow's
+settings, scan on, and the die fixed at 2040 by 1275.12 µm. The placed database
+had 4,363 scan flops and one idle register off the chains (the ten wrappers'
+``idle_q``, merged by synthesis). ``make check-scan`` passed on it, and the
+sign-off's early run passed its constraint checks in all three modes once the
+configuration had port entries for our own budgets.
 
 .. list-table::
    :header-rows: 1
@@ -293,13 +302,7 @@ off the chains (the ten wrappers' ``idle_q``, merged by synthesis).
      - 6 (545, 0), 7 (545, 0)
 
 Two cuts fell inside gated banks, so two clock gates were cloned
-(``u_multicast.u_out_gate`` and the read gate of ``u_multicast.u_copy_list``).
-The five west SRAMs are on group 0's branch, Q on group 2's and the four cell
-store banks on group 3's. The strips move by some tens of micrometres from one
-placement to the next.
-
-An earlier placement with the same settings was taken through the clock tree.
-``make check-scan`` passed there too, and shift timing at the slow corner, with
-placement parasitics, showed no setup or hold violation. The lockup latch hops
-held by 20 ns or more. Capture timing after repair, the routed layout and a
-shift simulation through the chains were not part of these runs.
+(``u_multicast.u_out_gate`` for 11 registers and the read gate of
+``u_multicast.u_copy_list`` for 27). The five west SRAMs are on group 0's
+branch, Q on group 2's and the four cell store banks on group 3's. The strips
+move by some tens of micrometres from one placement to the next.
