@@ -1,8 +1,4 @@
 # Buffer tree for scan_en
-# Timing-driven placement fixes the fanout of scan_en with a chain of buffers,
-# 76 deep at 4,400 loads, because every buffer may drive only 8 pins on this
-# kit. The chain is taken out and replaced by a tree that groups the loads in
-# Z order, eight to a buffer, level by level up to the port buffer.
 
 proc tree_loads { net buffers_name } {
   upvar $buffers_name buffers
@@ -47,6 +43,9 @@ if { [llength $port_loads] == 1 } {
 }
 
 # Take out the chain
+# Timing-driven placement meets the kit's fanout limit of 8 on scan_en with a
+# chain of buffers, 76 deep at 4,400 loads, which misses the scan_en budget by
+# 12 ns. The tree below groups the loads in Z order, eight to a buffer.
 set buffers {}
 set loads [tree_loads $root_net buffers]
 foreach buffer $buffers {

@@ -1,6 +1,4 @@
 # SRAM placement in two columns of five rows
-# Pins of a row pair face the channel between them: R0 has its pins on the
-# south edge and MX on the north edge.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -78,6 +76,8 @@ foreach slot $slots {
   }
   set x [expr { $column eq "west" ? $west_x : $east_x }]
   set y [lindex $row_y [expr { $row - 1 }]]
+  # R0 has its pins on the south edge and MX on the north edge, so each
+  # channel faces the pins of the rows on both sides.
   set orientation [expr { $row % 2 == 0 ? "MX" : "R0" }]
 
   set x [expr { $core_lx + round(($x - $core_lx) / 0.48) * 0.48 }]

@@ -83,10 +83,12 @@ foreach inst [$block getInsts] {
   }
   set unit_area($unit) [expr { $unit_area($unit) + $area }]
 }
-set west_area 0.0
-foreach unit {u_lane_rx u_delineate u_ingress_fifo} {
-  set west_area [expr { $west_area + $unit_area($unit) }]
+foreach unit {u_lane_rx u_delineate u_ingress_fifo u_fabric_tx} {
+  if { ![info exists unit_area($unit)] } {
+    utl::error FLW 702 "Unit $unit has no cells, so its column cannot be sized."
+  }
 }
+set west_area [expr { $unit_area(u_lane_rx) + $unit_area(u_delineate) + $unit_area(u_ingress_fifo) }]
 set east_area $unit_area(u_fabric_tx)
 
 # Die from the utilization

@@ -1,6 +1,4 @@
 # Port sides
-# Lanes and the line clock come in on the west edge, the fabric on the east
-# edge, and AXI, clocks, scan and memory test on the south edge. North has none.
 
 set block [ord::get_db_block]
 set sides [dict create west {} east {} south {}]
@@ -20,6 +18,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Nothing goes on the north edge.
 set_io_pin_constraint -region left:* -pin_names [dict get $sides west]
 set_io_pin_constraint -region right:* -pin_names [dict get $sides east]
 set_io_pin_constraint -region bottom:* -pin_names [dict get $sides south]

@@ -1,6 +1,7 @@
 # Signal layers and global-route capacity
-# Metal2 is kept emptiest because detailed routing time follows its crowding.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Metal2 is kept emptiest because detailed routing time follows its crowding.
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15

@@ -1,4 +1,5 @@
 # Rows cut around the macros
+
 # No row is left in a macro's halo or in the gap between back-to-back macros,
 # so no cell can be placed there.
 set halo [lindex $::env(MACRO_PLACE_HALO) 0]

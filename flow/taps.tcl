@@ -1,8 +1,4 @@
-# Supply taps
-# The ten taps are the block's only supply pins. The VDD taps sit on the
-# centre line and the VSS taps one chip TopMetal2 strap pitch north of it. Each
-# tap is a square of one strap width on the TopMetal1 strap at x = (i + 1/2) W/5,
-# or for VSS on the strap beside it.
+# Supply taps and sign-off power sources
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -30,6 +26,11 @@ proc strap_at { block net_name layer x } {
   return [lrange $best 1 2]
 }
 
+# Taps
+# The ten taps are the block's only supply pins. The VDD taps sit on the
+# centre line and the VSS taps one chip TopMetal2 strap pitch north of it. Each
+# is a square of one strap width on the strap at x = (i + 1/2) W/5, or for VSS
+# on the strap beside it.
 set sources [dict create VDD {} VSS {}]
 foreach net_name {VDD VSS} line [list $vdd_line [expr { $vdd_line + $chip_strap_pitch }]] {
   set net [$block findNet $net_name]

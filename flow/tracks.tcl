@@ -1,4 +1,5 @@
 # Routing tracks on the cell grid
+
 # The platform's tracks miss the cells' pin grid. Metal1 to Metal5 follow the
 # 0.48 um site and the 0.42 um row pitch instead, which routes far faster.
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {

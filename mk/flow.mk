@@ -7,6 +7,7 @@ FLOW_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/ipp/$(FLOW_VARIANT)
 FLOW_STAMPS := $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
 FLOW_RTL := $(shell cat rtl/files.txt)
 FLOW_SDC := constraints/ipp_flow.sdc
+FLOW_CONSTRAINTS := $(FLOW_SDC) $(wildcard constraints/ipp_common.tcl)
 FLOW_LEFS := $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_tech.lef sg13g2_stdcell.lef) \
 	$(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/,RM_IHPSG13_1P_512x64_c2_bm_bist.lef RM_IHPSG13_1P_256x16_c2_bm_bist.lef)
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -35,10 +36,10 @@ synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_STAMPS)/place_checked
 
-$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RTL) $(FLOW_SDC) $(SYNTH_SETTINGS)
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RTL) $(FLOW_CONSTRAINTS) $(SYNTH_SETTINGS)
 	$(ORFS) clean_synth
 	$(ORFS) synth
-	@grep -A3 "Number of cells" $(FLOW_REPORTS)/synth_stat.txt | head -4
+	@grep -E '^ +[0-9]+ +[0-9.E+]+ +cells$$' $(FLOW_REPORTS)/synth_stat.txt
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOORPLAN_SETTINGS) \
 		flow/outline.tcl flow/tracks.tcl flow/route_layers.tcl flow/scan_replace_hook.tcl \
@@ -53,7 +54,7 @@ $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(PLACE_SETTIN
 
 # Checks and reports on the placed block
 # Any failure here fails the target, and the stamp is written only after all pass.
-$(FLOW_STAMPS)/place_checked: $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_SDC) \
+$(FLOW_STAMPS)/place_checked: $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_CONSTRAINTS) \
 		flow/place_checks.tcl flow/place_report.tcl flow/layout_image.py scripts/check_floorplan.tcl
 	rm -f $@
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_checks.tcl RUN_LOG_NAME_STEM=3_3_place_checks \

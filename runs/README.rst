@@ -84,7 +84,16 @@ SRAMs.
      - 0.099
      - not run
      - 494,471
+   * - place-5 (depth 64)
+     - global placement
+     - −2.638 (``aclk``), +0.067 (``core_clk``)
+     - −10.75 (``aclk``)
+     - −0.412
+     - 0.099
+     - not run
+     - 494,471
 
 The RTL changed between place-1, place-2 and place-3. Place-3 and place-4
-have the same netlist and differ only in the band and channel heights, and
-``core_clk`` moved by 1.6 ns between them (see the placement record).
+have the same netlist and differ in the band and channel heights, and place-5
+is place-4's placement timed with later constraints (see the placement
+record).

@@ -95,9 +95,7 @@ memory's enable adds the allocation of a free slot in the queue manager, at
 the far side of the die. We rebuilt every net that placement had chained to
 more than 24 loads as a tree with a ``sg13g2_buf_8`` root at the driver, and
 then ran ``repair_design``. The worst path gained only 0.13 ns (−1.434 ns), so
-that was not kept. A swing of 1.8 ns on this path from a 3 µm shift of the SRAM rows shows
-how much it depends on where placement puts the chain. The fix belongs in the
-RTL: a register on the FIFO's read
+that was not kept. The fix belongs in the RTL: a register on the FIFO's read
 data and valid (or a read pointer duplicated per entry group) takes the mux
 out of this cycle, and a registered ``free_take`` takes the allocation out of
 the link memory's enable.
@@ -139,6 +137,25 @@ to group 3, which has 10 ns between their edges. In place-1 to place-3,
 ``aclk`` also missed by up to 2.7 ns on scan hops from a lockup latch to an
 ``SCD`` pin, timed against the functional clocks. Those paths were gone in
 place-4, with the scan scripts and constraints of that time.
+
+Place-5: the same placement with newer constraints
+--------------------------------------------------
+
+Place-5 is a clean rerun from synthesis with the constraints and scan scripts
+of a later commit. Synthesis, floorplan and placement came out identical to
+place-4 (same overflow, cell area and region figures), but the timing did not.
+The FIFO path now has 0.067 ns to spare, and the scan hops from lockup latches
+to ``SCD`` pins in the ``aclk`` domain are timed in the functional mode again,
+missing by up to 2.638 ns::
+
+   -2.638     0  u_scan_lockup_3_1/Q        u_axi_regs.rdata_q[18]$_DFF_PN0_/SCD
+    0.067    22  u_ingress_fifo.rd_ptr[0]$_DFFE_PN0P_/Q   u_lookup.way_addr_q[8]$_DFF_PN0_/D
+
+The FIFO path therefore sits within a few tenths of a nanosecond of the
+target, and its slack moves by over 1.5 ns with the constraints and with small
+changes of the floorplan (place-3 against place-4). We keep the RTL fix above
+as the way to close it. The ``aclk`` hops need either a wider window at the
+lockup latch or a decision in the constraints, which are not ours.
 
 Density and layout
 ------------------
