@@ -1,7 +1,7 @@
 # Sign-off of the ipp block. The variant selects the workload whose activity
 # gives power and static IR drop: func (full-rate multicast) or shift (random
 # scan patterns).
-include = ["signoff/ipp.limits.toml", "signoff/ipp_$variant.toml"]
+include = ["signoff/ipp.limits.toml", "signoff/ipp_$variant.toml", "signoff/ipp_sources.toml"]
 name = "ipp-$variant"
 design = "design.json"
 
@@ -13,7 +13,7 @@ related_clocks = [["core_clk", "aclk"], ["scan_clk0", "scan_clk1", "scan_clk2", 
 variant = "func"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/ipp/base/1_synth.v"
+synth = "build/flow/results/ihp-sg13g2/ipp/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/ipp/base/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/ipp/base/6_final.gds"
 
@@ -42,3 +42,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains, lockup latches and test clock muxes are added after global placement"
+
+# The supply taps move with the outline, so the committed copy must equal the
+# one that the floorplan step writes.
+[[rebuilt]]
+committed = "signoff/ipp_sources.toml"
+built = "build/flow/results/ihp-sg13g2/ipp/base/ipp_power_sources.toml"
