@@ -1,0 +1,17 @@
+# Checks of every landing: sign-off's function checks on the sources, the unit
+# tests, the flow through global placement with its floorplan and scan checks,
+# and sign-off's early check on the placed database
+CI_OUT := $(BUILD)/signoff/ci
+CI_ONLY ?= lock,design,bench
+
+.PHONY: ci ci-units ci-signoff ci-early
+
+ci: lint ci-units ci-signoff place check-scan ci-early
+
+ci-units: test-line test-ingress test-egress test-control test-model
+
+ci-signoff:
+	signoff run signoff/ipp.toml --only $(CI_ONLY) --out $(CI_OUT)/function -j $(NUM_CORES)
+
+ci-early: place
+	signoff run signoff/ipp.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb --out $(CI_OUT)/early -j $(NUM_CORES)
