@@ -140,8 +140,6 @@ foreach chain {0 1 2 3 4 5 6 7} {
         set_output_delay {*}$scan_outside($group) -min 0.0 $chain_out -add_delay
     }
     if {$ipp_mode eq "func"} {
-        set_input_delay {*}$core_outside -max 4.0 $chain_in
-        set_input_delay {*}$core_outside -min 0.0 $chain_in
         set_output_delay {*}$core_outside -max 4.0 $chain_out
         set_output_delay {*}$core_outside -min 0.0 $chain_out
     }
@@ -160,6 +158,14 @@ if {$functional} {
 # mbist_start is synchronized to core_clk. Bound them to one core period and drop hold.
 set_max_delay -ignore_clock_latency $core_period -from $asynchronous
 set_false_path -hold -from $asynchronous
+
+if {$ipp_mode eq "func"} {
+    set_input_delay 0.0 -clock core_clk [get_ports scan_in*]
+    # The chip holds scan_in in func, where it reaches only SCD pins of any domain
+    # and the hold buffers that shift needs. It gets the same bound as the resets.
+    set_max_delay -ignore_clock_latency $core_period -from [get_ports scan_in*]
+    set_false_path -hold -from [get_ports scan_in*]
+}
 
 if {$ipp_mode eq "flow"} {
     # test_mode and scan_en change only with every clock stopped. The flow leaves them free

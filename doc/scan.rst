@@ -191,8 +191,10 @@ for the functional clocks. In both test modes the ports have budgets of our own:
      - 0 to 5.0 ns
      - 0 to 5.0 ns
 
-In ``func``, ``scan_in``, ``scan_out`` (whose last flop toggles with the
-logic), ``mbist_done`` and ``mbist_fail`` have 0 to 4.0 ns against ``core_clk``.
+In ``func``, ``scan_out`` (whose last flop toggles with the logic),
+``mbist_done`` and ``mbist_fail`` have 0 to 4.0 ns against ``core_clk``. The
+chip holds ``scan_in`` in ``func``, where it reaches only SCD pins and the hold
+buffers that shift needs, so it is bounded like the resets below.
 All delays count from the mean clock arrival at the registers
 (``at_mean_arrival``).
 
