@@ -267,12 +267,12 @@ the routed database). It fails when any of these does not hold:
 Results
 -------
 
-The first runs on the full RTL went through global placement with the flow's
+The latest run on the full RTL went through global placement with the flow's
 settings, scan on, and the die fixed at 2040 by 1275.12 µm. The placed database
-had 4,363 scan flops and one idle register off the chains (the ten wrappers'
+had 5,016 scan flops and one idle register off the chains (the ten wrappers'
 ``idle_q``, merged by synthesis). ``make check-scan`` passed on it, and the
-sign-off's early run passed its constraint checks in all three modes once the
-configuration had port entries for our own budgets.
+sign-off's early run passed its constraint checks in all three modes, with port
+entries for our own budgets added to the sign-off configuration.
 
 .. list-table::
    :header-rows: 1
@@ -283,28 +283,37 @@ configuration had port entries for our own budgets.
      - Test clock muxes
      - Chains (flops, lockup latches)
    * - 0
-     - 10.1 to 608.1
-     - 1,091
+     - 10.1 to 648.6
+     - 1,254
      - ``line_clk``, ``core_clk``, ``aclk``
-     - 0 (545, 2), 1 (546, 2)
+     - 0 (627, 2), 1 (627, 2)
    * - 1
-     - 608.1 to 1068.9
-     - 1,091
-     - ``line_clk``, ``core_clk``
-     - 2 (545, 1), 3 (546, 1)
+     - 648.6 to 904.9
+     - 1,254
+     - ``line_clk``, ``core_clk``, ``aclk``
+     - 2 (627, 2), 3 (627, 2)
    * - 2
-     - 1068.9 to 1531.8
-     - 1,091
+     - 904.9 to 1545.4
+     - 1,254
      - ``line_clk``, ``core_clk``
-     - 4 (545, 1), 5 (546, 1)
+     - 4 (627, 1), 5 (627, 1)
    * - 3
-     - 1531.8 to 2029.9
-     - 1,090
+     - 1545.4 to 2029.9
+     - 1,254
      - ``core_clk``
-     - 6 (545, 0), 7 (545, 0)
+     - 6 (627, 0), 7 (627, 0)
 
-Two cuts fell inside gated banks, so two clock gates were cloned
-(``u_multicast.u_out_gate`` for 11 registers and the read gate of
-``u_multicast.u_copy_list`` for 27). The five west SRAMs are on group 0's
-branch, Q on group 2's and the four cell store banks on group 3's. The strips
-move by some tens of micrometres from one placement to the next.
+All three cuts fell inside gated banks, so three clock gates were cloned, for 2,
+9 and 3 registers. The five west SRAMs are on group 0's branch, Q on group 2's
+and the four cell store banks on group 3's. The strips move by some tens of
+micrometres from one placement to the next.
+
+An earlier placement of an older RTL (4,363 scan flops, same scripts and chain
+order) was taken through the clock tree. ``make check-scan`` passed there too.
+At the slow corner with placement parasitics, shift and capture had no setup or
+hold violation, and the lockup latch hops held by 20 ns or more. In ``func`` the
+two ``core_clk`` to ``aclk`` hops missed setup by up to 1.7 ns, and two
+``scan_out`` ports missed hold by up to 1.4 ns, both because the ``aclk`` tree
+arrived about 2 ns ahead of the ``core_clk`` tree. Timing after repair, the
+routed layout and a shift simulation through the chains were not part of these
+runs.

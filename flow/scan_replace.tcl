@@ -32,7 +32,7 @@ foreach inst [$block getInsts] {
 
     # Same pins on the twin, SCE on scan_en
     set scan_inst [odb::dbInst_create $block $twin "${inst_name}_scan"]
-    $scan_inst setLocationOrient [$inst getOrient]
+    $scan_inst setOrient [$inst getOrient]
     lassign [$inst getLocation] x y
     $scan_inst setLocation $x $y
     $scan_inst setPlacementStatus [$inst getPlacementStatus]
