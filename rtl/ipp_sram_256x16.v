@@ -43,6 +43,8 @@ module ipp_sram_256x16 (
         range_pipe <= {range_pipe[0], bist_in_range};
 
     // idle hold, kept out of the scan chains
+    // Kept apart from the other wrappers' copies, which synthesis would merge.
+    (* keep *)
     always @(posedge clk)
         idle_q <= test_mode;
 

@@ -34,6 +34,8 @@ module ipp_sram_512x64 (
     wire        read_clk;
 
     // idle hold, kept out of the scan chains
+    // Kept apart from the other wrappers' copies, which synthesis would merge.
+    (* keep *)
     always @(posedge clk)
         idle_q <= test_mode;
 

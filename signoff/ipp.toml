@@ -17,6 +17,38 @@ synth = "build/flow/results/ihp-sg13g2/ipp/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/ipp/base/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/ipp/base/6_final.gds"
 
+# Port budgets of our own, beyond the specification's
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "mbist_d*"
+modes = ["func"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "mbist_f*"
+modes = ["func"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "irq"
+modes = ["func"]
+output_ns = [0.0, 6.9]
+
+[[timing.port]]
+name = "*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
