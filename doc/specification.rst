@@ -93,7 +93,7 @@ Units and pipeline
    * - ``u_ingress_fifo``
      - ``ipp_ingress_fifo``
      - line and core
-     - 32 x 34 bit asynchronous FIFO, reset flags, event and status crossing
+     - 32 x 34 bit asynchronous FIFO with a two-word output stage, reset flags, event and status crossing
    * - ``u_lookup``
      - ``ipp_lookup``
      - core

@@ -1,8 +1,9 @@
 // Asynchronous cell FIFO from the line clock to the core clock. Entries are
-// flip-flops written on the line side and read through a multiplexer on the
-// core side, and the pointers cross in Gray code. Each side stops and clears its
-// own pointer while the other side's reset flag is up. Line events and status
-// cross as toggles and levels beside the data.
+// flip-flops written on the line side, and the core side moves them through a
+// multiplexer into a two-word output stage, so the consumer sees registers only.
+// The pointers cross in Gray code, and the write side counts a word as used
+// until the consumer has popped it from the stage. Each side stops and clears
+// its own pointer while the other side's reset flag is up.
 module ipp_ingress_fifo (
     input  wire        wr_clk,
     input  wire        wr_rst_n,
@@ -185,34 +186,92 @@ module ipp_ingress_fifo (
         end
     endgenerate
 
-    // read side
-    reg  [5:0] rd_ptr;
+    // Read side. The fetch pointer moves words from the entries into the
+    // output stage and the release pointer follows the consumer's pops. Only
+    // the release pointer crosses, so a word in the stage still counts as used.
+    reg  [5:0]  rd_ptr;
+    reg  [5:0]  fetch_ptr;
+    reg  [5:0]  fetch_gray;
+    reg         out_valid_q;
+    reg         spare_valid_q;
+    reg  [33:0] out_q;
+    reg  [33:0] spare_q;
 
     wire [5:0]  rd_ptr_next = rd_ptr + 6'd1;
-    wire        rd_pop = rd_valid & rd_ready;
-    wire [33:0] head = entries[34*rd_ptr[4:0] +: 34];
+    wire [5:0]  fetch_ptr_next = fetch_ptr + 6'd1;
+    wire [33:0] fetched = entries[34*fetch_ptr[4:0] +: 34];
+    wire        rd_pop = out_valid_q & rd_ready;
+
+    // A fetch depends on registers only. The stage stops fetching one cycle
+    // early on the line reset flag, so rd_valid is already low when rd_flush rises.
+    wire        fetch = ~line_in_reset & ~rd_stopped & ~spare_valid_q & (fetch_gray != wr_gray_rd);
+    wire        out_load = (fetch & (~out_valid_q | rd_pop)) | (spare_valid_q & rd_pop);
+    wire        spare_load = fetch & out_valid_q & ~rd_pop;
 
     always @(posedge rd_clk or negedge rd_rst_n) begin
         if (!rd_rst_n) begin
             rd_stopped <= 1'b1;
             rd_ptr <= 6'd0;
             rd_gray <= 6'd0;
+            fetch_ptr <= 6'd0;
+            fetch_gray <= 6'd0;
+            out_valid_q <= 1'b0;
+            spare_valid_q <= 1'b0;
         end else begin
             rd_stopped <= line_in_reset;
             if (rd_stopped) begin
                 rd_ptr <= 6'd0;
                 rd_gray <= 6'd0;
-            end else if (rd_pop) begin
-                rd_ptr <= rd_ptr_next;
-                rd_gray <= to_gray(rd_ptr_next);
+                fetch_ptr <= 6'd0;
+                fetch_gray <= 6'd0;
+            end else begin
+                if (rd_pop) begin
+                    rd_ptr <= rd_ptr_next;
+                    rd_gray <= to_gray(rd_ptr_next);
+                end
+                if (fetch) begin
+                    fetch_ptr <= fetch_ptr_next;
+                    fetch_gray <= to_gray(fetch_ptr_next);
+                end
+            end
+            if (line_in_reset | rd_stopped) begin
+                out_valid_q <= 1'b0;
+                spare_valid_q <= 1'b0;
+            end else begin
+                out_valid_q <= fetch | spare_valid_q | (out_valid_q & ~rd_pop);
+                spare_valid_q <= spare_valid_q ? ~rd_pop : spare_load;
             end
         end
     end
 
-    assign rd_valid = ~rd_stopped & (rd_gray != wr_gray_rd);
-    assign rd_start = head[33];
-    assign rd_end = head[32];
-    assign rd_data = head[31:0];
+    // output stage
+    wire out_clk;
+    wire spare_clk;
+
+    ipp_clock_gate u_out_gate (
+        .clk(rd_clk),
+        .enable(out_load),
+        .test_enable(scan_en),
+        .gated_clk(out_clk)
+    );
+
+    always @(posedge out_clk)
+        out_q <= spare_valid_q ? spare_q : fetched;
+
+    ipp_clock_gate u_spare_gate (
+        .clk(rd_clk),
+        .enable(spare_load),
+        .test_enable(scan_en),
+        .gated_clk(spare_clk)
+    );
+
+    always @(posedge spare_clk)
+        spare_q <= fetched;
+
+    assign rd_valid = out_valid_q;
+    assign rd_start = out_q[33];
+    assign rd_end = out_q[32];
+    assign rd_data = out_q[31:0];
     assign rd_flush = rd_stopped;
 
     // Event toggles are ignored while stopped, because the line reset clears
