@@ -210,9 +210,10 @@ whose entry holds the next slot [7:0] and that slot's routing tag [13:8]. Becaus
 the link entry carries the tag of the slot that it points at, the next head's
 tag is known two cycles after a dequeue without reading the cell store.
 
-Link memory access. Q has one port, and a read's data is in the wrapper's
-register two cycles after it is presented. In each cycle at most one operation
-uses the port, in this order of priority:
+Link memory access. Q has one port. An operation is chosen in one cycle and
+presented to the macro from registers in the next, and a read's data is in the
+wrapper's register two cycles after that. In each cycle at most one operation is
+chosen, in this order of priority:
 
 .. list-table::
    :header-rows: 1
@@ -231,22 +232,25 @@ uses the port, in this order of priority:
      - free tail = s; an empty free list takes s as head and tail
    * - allocation (``free_take``)
      - read Q[free head], unless free head = free tail
-     - ``free_valid`` is low until the read returns; the take itself is never refused
+     - ``free_valid`` is low from the cycle after the take until the read returns; the take itself is never refused
 
 A lower operation waits while a higher one uses the port (its ready is low in
 that cycle). The allocation is the exception, because the lookup reads
-``free_valid`` low as an empty free list and so cannot be refused. Its read is
-made in the cycle of ``free_take`` if the port is free, and otherwise in the next
-cycle without a dequeue, ahead of any enqueue or release. A read left behind
-enqueues could find the taken slot already queued with another slot linked
-behind it, which rewrites the entry and loses the rest of the free list. A
-dequeue's read is never delayed, so the class's head is known again three cycles
-after the dequeue, in time for the next request. ``deq_valid`` is given only for
-a class whose ``head_valid`` is high. Where a dequeue or an allocation empties a
-list in the same cycle as an enqueue or a release to that list, the arriving
-slot becomes head and tail directly. A read never sees a write that is still
-waiting, because an enqueue or release is accepted only in the cycle in which it
-writes. After reset and after each memory test, Q[i] = i + 1 is written for
+``free_valid`` low as an empty free list and so cannot be refused. The queue
+manager registers ``free_take``, because it comes from the far side of the die,
+and chooses the read in the next cycle, or in the first later cycle without a
+dequeue, ahead of any enqueue or release. A read left behind enqueues could find
+the taken slot already queued with another slot linked behind it, which
+rewrites the entry and loses the rest of the free list. A dequeue's read is
+never delayed. A returning read's slot and tag are passed to ``head_slot`` and
+``head_tag`` (or ``free_slot``) in the cycle in which they reach the wrapper's
+register, so the class's head is known again three cycles after the dequeue, in
+time for the next request. ``deq_valid`` is given only for a class whose
+``head_valid`` is high. Where a dequeue, or an allocation in the cycle after its
+take, empties a list in the same cycle as an enqueue or a release to that list,
+the arriving slot becomes head and tail directly. A read never sees a write that
+is still waiting, because an enqueue or release is accepted only in the cycle in
+which its write is chosen, and the macro sees the operations in that order. After reset and after each memory test, Q[i] = i + 1 is written for
 every slot, the free list runs from slot 0 to slot 255, and every class list is
 empty.
 

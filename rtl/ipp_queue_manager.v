@@ -1,9 +1,9 @@
 // Four class lists and the free list, linked through one 256x16 link memory.
-// An entry holds the next slot and that slot's routing tag, so a dequeue's read
-// gives the new head and its tag three cycles later. The single port goes to the
-// dequeue first, then an allocation read that could not go in its own cycle, then
-// enqueue, release and a fresh allocation read. After reset and restart we write
-// Q[i] = i + 1 for every slot and raise init_done.
+// An entry holds the next slot and that slot's routing tag. Each cycle we pick
+// at most one operation for the single port, the dequeue first, then the
+// allocation read, then enqueue and release, and present it to the macro from
+// registers in the next cycle. After reset and restart we write Q[i] = i + 1 for
+// every slot and raise init_done.
 module ipp_queue_manager (
     input  wire        clk,
     input  wire        rst_n,
@@ -63,10 +63,17 @@ module ipp_queue_manager (
     reg         free_known_q;
     reg  [7:0]  free_head_q;
     reg  [7:0]  free_tail_q;
+    reg         take_q;
     reg         alloc_pending_q;
-    reg  [7:0]  alloc_slot_q;
 
-    // read pipeline
+    // port registers and read pipeline
+    reg         port_men_q;
+    reg         port_wen_q;
+    reg  [7:0]  port_addr_q;
+    reg  [15:0] port_wdata_q;
+    reg         port_read_q;
+    reg         port_kind_q;
+    reg  [1:0]  port_class_q;
     reg         read1_valid_q;
     reg         read1_kind_q;
     reg  [1:0]  read1_class_q;
@@ -84,9 +91,12 @@ module ipp_queue_manager (
 
     // port decisions
     wire [3:0]  list_single;
+    wire [3:0]  list_more_now;
     wire        deq_single;
     wire        deq_read;
-    wire        alloc_late;
+    wire        take_read;
+    wire        alloc_wait;
+    wire        alloc_read;
     wire [1:0]  enq_class;
     wire        enq_accept;
     wire        enq_to_empty;
@@ -95,8 +105,6 @@ module ipp_queue_manager (
     wire        free_single;
     wire        rel_to_empty;
     wire        rel_write;
-    wire        take_read;
-    wire        take_read_now;
     wire        read_issue;
     wire        read_kind;
     wire        link_men;
@@ -109,36 +117,40 @@ module ipp_queue_manager (
     genvar c;
 
     // list_more_q and free_more_q say that a list holds two slots or more. They
-    // stand in for a head and tail compare, which is too slow for the port decision.
-    assign list_single = ~list_more_q;
+    // stand in for a head and tail compare, which is too slow for the port
+    // decision. In the cycle a dequeue's read returns, the class's head, tag and
+    // flag come straight from the read register, so the next request sees the
+    // new head three cycles after the dequeue, as before the port registers.
+    assign list_single = ~list_more_now;
 
     // dequeue, never refused
     assign deq_single = list_single[deq_class];
     assign deq_read = deq_valid & ~deq_single;
 
-    // allocation read left over from an earlier cycle
-    assign alloc_late = alloc_pending_q & ~deq_read;
+    // The allocation works from the registered take, because free_take comes
+    // from the far side of the die. free_head_q still holds the taken slot when
+    // the read is made, since only the read's return or a release to an empty
+    // free list loads it.
+    assign take_read = take_q & ~free_single;
+    assign alloc_wait = take_read | alloc_pending_q;
+    assign alloc_read = alloc_wait & ~deq_read;
 
     // enqueue
     assign enq_class = enq_tag[5:4];
-    assign enq_ready = init_done_q & ~deq_read & ~alloc_pending_q;
+    assign enq_ready = init_done_q & ~deq_read & ~alloc_wait;
     assign enq_accept = enq_valid & enq_ready;
     assign enq_to_empty = list_empty_q[enq_class] | (deq_valid & deq_single & deq_class == enq_class);
     assign enq_write = enq_accept & ~enq_to_empty;
 
     // release
-    assign rel_ready = init_done_q & ~deq_read & ~alloc_pending_q & ~enq_write;
+    assign rel_ready = init_done_q & ~deq_read & ~alloc_wait & ~enq_write;
     assign rel_accept = rel_valid & rel_ready;
     assign free_single = ~free_more_q;
-    assign rel_to_empty = free_empty_q | (free_take & free_single);
+    assign rel_to_empty = free_empty_q | (take_q & free_single);
     assign rel_write = rel_accept & ~rel_to_empty;
 
-    // allocation, read now if the port is still free
-    assign take_read = free_take & ~free_single;
-    assign take_read_now = take_read & ~deq_read & ~enq_write & ~rel_write;
-
-    // link memory port
-    assign read_issue = deq_read | alloc_late | take_read_now;
+    // port decision
+    assign read_issue = deq_read | alloc_read;
     assign read_kind = deq_read ? READ_DEQUEUE : READ_ALLOCATE;
     assign link_men = init_run_q | read_issue | enq_write | rel_write;
     assign link_wen = init_run_q | enq_write | rel_write;
@@ -146,24 +158,54 @@ module ipp_queue_manager (
     // one-hot selects, since each operation already excludes the higher ones
     assign link_addr = ({8{init_run_q}} & init_count_q)
                      | ({8{deq_read}} & head_all[8*deq_class +: 8])
-                     | ({8{alloc_late}} & alloc_slot_q)
+                     | ({8{alloc_read}} & free_head_q)
                      | ({8{enq_write}} & tail_all[8*enq_class +: 8])
-                     | ({8{rel_write}} & free_tail_q)
-                     | ({8{take_read_now}} & free_head_q);
+                     | ({8{rel_write}} & free_tail_q);
 
     assign link_wdata = ({16{init_run_q}} & {8'd0, init_count_q + 8'd1})
                       | ({16{enq_write}} & {2'b00, enq_tag, enq_slot})
                       | ({16{rel_write}} & {8'd0, rel_slot});
 
+    // port registers
+    wire port_clk;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            take_q <= 1'b0;
+            port_men_q <= 1'b0;
+            port_wen_q <= 1'b0;
+            port_read_q <= 1'b0;
+        end else begin
+            take_q <= free_take & ~restart;
+            port_men_q <= link_men & ~restart;
+            port_wen_q <= link_wen & ~restart;
+            port_read_q <= read_issue & ~restart;
+        end
+    end
+
+    ipp_clock_gate u_port_gate (
+        .clk(clk),
+        .enable(link_men),
+        .test_enable(scan_en),
+        .gated_clk(port_clk)
+    );
+
+    always @(posedge port_clk) begin
+        port_addr_q <= link_addr;
+        port_wdata_q <= link_wdata;
+        port_kind_q <= read_kind;
+        port_class_q <= deq_class;
+    end
+
     ipp_sram_256x16 u_link (
         .clk(clk),
         .test_mode(test_mode),
         .scan_en(scan_en),
-        .men(link_men),
-        .wen(link_wen),
-        .ren(~link_wen),
-        .addr(link_addr),
-        .wdata(link_wdata),
+        .men(port_men_q),
+        .wen(port_wen_q),
+        .ren(~port_wen_q),
+        .addr(port_addr_q),
+        .wdata(port_wdata_q),
         .wmask({16{1'b1}}),
         .rdata(link_rdata),
         .bist_en(bist_en),
@@ -177,7 +219,7 @@ module ipp_queue_manager (
         .bist_error(bist_error)
     );
 
-    // read pipeline, data in the wrapper register two cycles on
+    // read pipeline, data in the wrapper register two cycles after the port registers
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read1_valid_q <= 1'b0;
@@ -187,9 +229,9 @@ module ipp_queue_manager (
             read2_kind_q <= READ_DEQUEUE;
             read2_class_q <= 2'd0;
         end else begin
-            read1_valid_q <= read_issue & ~restart;
-            read1_kind_q <= read_kind;
-            read1_class_q <= deq_class;
+            read1_valid_q <= port_read_q & ~restart;
+            read1_kind_q <= port_kind_q;
+            read1_class_q <= port_class_q;
             read2_valid_q <= read1_valid_q & ~restart;
             read2_kind_q <= read1_kind_q;
             read2_class_q <= read1_class_q;
@@ -276,14 +318,15 @@ module ipp_queue_manager (
                 .gated_clk(head_clk)
             );
 
-            // the returning read and an enqueue to an empty list never meet on one class
+            // A returning read meets an enqueue to an empty list only when the
+            // returned head is dequeued in the same cycle, so the enqueue wins.
             always @(posedge head_clk) begin
-                if (return_here) begin
-                    head_q <= link_rdata[7:0];
-                    head_tag_q <= link_rdata[13:8];
-                end else begin
+                if (enq_here & enq_to_empty) begin
                     head_q <= enq_slot;
                     head_tag_q <= enq_tag;
+                end else begin
+                    head_q <= link_rdata[7:0];
+                    head_tag_q <= link_rdata[13:8];
                 end
             end
 
@@ -297,9 +340,10 @@ module ipp_queue_manager (
             always @(posedge tail_clk)
                 tail_q <= enq_slot;
 
-            assign head_valid[c] = head_known_q[c];
-            assign head_all[8*c +: 8] = head_q;
-            assign head_tag_all[6*c +: 6] = head_tag_q;
+            assign list_more_now[c] = return_here ? link_rdata[7:0] != tail_q : list_more_q[c];
+            assign head_valid[c] = head_known_q[c] | return_here;
+            assign head_all[8*c +: 8] = return_here ? link_rdata[7:0] : head_q;
+            assign head_tag_all[6*c +: 6] = return_here ? link_rdata[13:8] : head_tag_q;
             assign tail_all[8*c +: 8] = tail_q;
         end
     endgenerate
@@ -314,7 +358,7 @@ module ipp_queue_manager (
             free_more_q <= 1'b1;
         else if (rel_accept)
             free_more_q <= ~rel_to_empty;
-        else if (free_take)
+        else if (take_q)
             free_more_q <= 1'b0;
         else if (return_alloc)
             free_more_q <= link_rdata[7:0] != free_tail_q;
@@ -336,31 +380,27 @@ module ipp_queue_manager (
             if (rel_accept & rel_to_empty) begin
                 free_empty_q <= 1'b0;
                 free_known_q <= 1'b1;
-            end else if (free_take) begin
+            end else if (take_q) begin
                 free_empty_q <= free_single;
+                free_known_q <= 1'b0;
+            end else if (free_take) begin
                 free_known_q <= 1'b0;
             end else if (return_alloc) begin
                 free_known_q <= 1'b1;
             end
 
-            if (take_read & ~take_read_now)
-                alloc_pending_q <= 1'b1;
-            else if (alloc_late)
-                alloc_pending_q <= 1'b0;
+            alloc_pending_q <= alloc_wait & deq_read;
         end
     end
 
     // free head and tail
     wire free_head_load;
     wire free_tail_load;
-    wire alloc_slot_load;
     wire free_head_clk;
     wire free_tail_clk;
-    wire alloc_slot_clk;
 
     assign free_head_load = init_run_q | return_alloc | (rel_accept & rel_to_empty);
     assign free_tail_load = init_run_q | rel_accept;
-    assign alloc_slot_load = take_read & ~take_read_now;
 
     ipp_clock_gate u_free_head_gate (
         .clk(clk),
@@ -392,30 +432,21 @@ module ipp_queue_manager (
             free_tail_q <= rel_slot;
     end
 
-    ipp_clock_gate u_alloc_slot_gate (
-        .clk(clk),
-        .enable(alloc_slot_load),
-        .test_enable(scan_en),
-        .gated_clk(alloc_slot_clk)
-    );
-
-    always @(posedge alloc_slot_clk)
-        alloc_slot_q <= free_head_q;
-
     assign head_slot = head_all;
     assign head_tag = head_tag_all;
-    assign free_valid = free_known_q;
-    assign free_slot = free_head_q;
+    // the free head also comes straight from the read register as it returns
+    assign free_valid = free_known_q | return_alloc;
+    assign free_slot = return_alloc ? link_rdata[7:0] : free_head_q;
     assign init_done = init_done_q;
-    assign idle = init_done_q & ~read1_valid_q & ~read2_valid_q & ~alloc_pending_q;
+    assign idle = init_done_q & ~take_q & ~alloc_pending_q & ~port_men_q & ~read1_valid_q & ~read2_valid_q;
 
     // only known heads are dequeued, and a take needs a known free head
     always @(posedge clk)
         if (deq_valid)
-            assert (head_known_q[deq_class]);
+            assert (head_valid[deq_class]);
 
     always @(posedge clk)
         if (free_take)
-            assert (free_known_q);
+            assert (free_valid);
 
 endmodule
