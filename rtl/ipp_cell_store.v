@@ -40,8 +40,7 @@ module ipp_cell_store (
     // bank decode
     wire [3:0]  read_bank;
     wire [3:0]  payload_bank;
-    wire        header_go;
-    wire [3:0]  payload_go;
+    wire [3:0]  payload_want;
     wire [3:0]  bank_men;
     wire [3:0]  bank_wen;
     wire [8:0]  read_addr;
@@ -59,27 +58,28 @@ module ipp_cell_store (
 
     assign read_bank = {4{rd_valid}} & (4'b0001 << rd_word[1:0]);
     assign payload_bank = 4'b0001 << in_word[1:0];
+    assign payload_want = {4{in_valid}} & payload_bank;
 
-    // arbitration: read, then header, then payload
+    // Arbitration: read, then header, then payload. The enables and selects
+    // are written out per bank, without the ready signals, so that each macro
+    // input is a short function of the input registers of the three ports.
     assign hd_ready = ~read_bank[0];
-    assign header_go = hd_valid & ~read_bank[0];
     assign in_ready = ~|(payload_bank & (read_bank | {3'b000, hd_valid}));
-    assign payload_go = {4{in_valid & in_ready}} & payload_bank;
 
-    assign bank_men = read_bank | payload_go | {3'b000, header_go};
-    assign bank_wen = payload_go | {3'b000, header_go};
+    assign bank_men = read_bank | payload_want | {3'b000, hd_valid};
+    assign bank_wen = ~read_bank & (payload_want | {3'b000, hd_valid});
 
     // addresses
     assign read_addr = {rd_slot, rd_word[2]};
     assign payload_addr = {in_slot, in_word[2]};
-    assign bank0_addr = read_bank[0] ? read_addr : (header_go ? {hd_slot, 1'b0} : payload_addr);
+    assign bank0_addr = read_bank[0] ? read_addr : (hd_valid ? {hd_slot, 1'b0} : payload_addr);
     assign bank1_addr = read_bank[1] ? read_addr : payload_addr;
     assign bank2_addr = read_bank[2] ? read_addr : payload_addr;
     assign bank3_addr = read_bank[3] ? read_addr : payload_addr;
 
     // word 0 takes the header data and mask
-    assign bank0_wdata = header_go ? hd_data : in_data;
-    assign bank0_wmask = header_go ? hd_mask : {64{1'b1}};
+    assign bank0_wdata = hd_valid ? hd_data : in_data;
+    assign bank0_wmask = hd_valid ? hd_mask : {64{1'b1}};
 
     ipp_sram_512x64 u_bank0 (
         .clk(clk),

@@ -47,7 +47,7 @@ module ipp_fabric_tx (
     // cell time
     reg  [4:0]  cycle_q;
     reg         last_cycle_q;
-    reg         window_q;
+    reg         grant_window_q;
     reg         lapse_cycle_q;
 
     // request
@@ -59,6 +59,7 @@ module ipp_fabric_tx (
     reg  [5:0]  req_tag_q;
     reg  [1:0]  start_class_q;
     reg         grant_q;
+    reg         accept_q;
 
     // cell being read and sent
     reg         sending_q;
@@ -109,12 +110,17 @@ module ipp_fabric_tx (
     wire        ret_recycle;
     wire [31:0] internal_header;
 
-    // grant register at the port
+    // Grant registers at the port. accept_q is the grant already checked
+    // against the window and the outstanding request, so the dequeue and the
+    // read of word 0 leave from a register.
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
+        if (!rst_n) begin
             grant_q <= 1'b0;
-        else
+            accept_q <= 1'b0;
+        end else begin
             grant_q <= fab_grant;
+            accept_q <= fab_grant & grant_window_q & pending_q & ~accept_q & init_done;
+        end
     end
 
     // cell time, cycle 0 in the first cycle with init_done
@@ -122,17 +128,17 @@ module ipp_fabric_tx (
         if (!rst_n) begin
             cycle_q <= 5'd0;
             last_cycle_q <= 1'b0;
-            window_q <= 1'b0;
+            grant_window_q <= 1'b0;
             lapse_cycle_q <= 1'b0;
         end else if (!init_done) begin
             cycle_q <= 5'd0;
             last_cycle_q <= 1'b0;
-            window_q <= 1'b0;
+            grant_window_q <= 1'b0;
             lapse_cycle_q <= 1'b0;
         end else begin
             cycle_q <= last_cycle_q ? 5'd0 : cycle_q + 5'd1;
             last_cycle_q <= cycle_q == 5'd16;
-            window_q <= cycle_q >= 5'd10 && cycle_q <= 5'd13;
+            grant_window_q <= cycle_q >= 5'd9 && cycle_q <= 5'd12;
             lapse_cycle_q <= cycle_q == 5'd13;
         end
     end
@@ -150,8 +156,8 @@ module ipp_fabric_tx (
     // no request while a return waits, the buffer is full or a memory test is pending
     assign request = init_done & last_cycle_q & any_head & ~hold & rec_space & ~ret_full_q;
 
-    // grant_q is the grant of the cycle before, so the window is cycles 11 to 14 here
-    assign accept = grant_q & pending_q & window_q;
+    // accept is high in cycles 11 to 14, one cycle after the grant
+    assign accept = accept_q;
     assign lapse = pending_q & lapse_cycle_q & ~accept;
 
     always @(posedge clk or negedge rst_n) begin
