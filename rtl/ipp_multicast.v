@@ -246,33 +246,43 @@ module ipp_multicast #(
         end
     end
 
-    // multicast slot counts
-    wire count_up0;
-    wire count_up1;
-    wire count_down0;
-    wire count_down1;
-
-    assign count_up0 = enq_done & out_first_q & ~out_gen_q;
-    assign count_up1 = enq_done & out_first_q & out_gen_q;
-    assign count_down0 = mc_release & ~mc_release_gen;
-    assign count_down1 = mc_release & mc_release_gen;
+    // Multicast slot counts. The count events are registered first, because
+    // enq_ready and mc_release come back through the queue manager and the
+    // transmitter from the far side of the die.
+    reg count_up0_q;
+    reg count_up1_q;
+    reg count_down0_q;
+    reg count_down1_q;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            count_up0_q <= 1'b0;
+            count_up1_q <= 1'b0;
+            count_down0_q <= 1'b0;
+            count_down1_q <= 1'b0;
             count0_q <= 9'd0;
             count1_q <= 9'd0;
         end else if (restart) begin
+            count_up0_q <= 1'b0;
+            count_up1_q <= 1'b0;
+            count_down0_q <= 1'b0;
+            count_down1_q <= 1'b0;
             count0_q <= 9'd0;
             count1_q <= 9'd0;
         end else begin
-            if (count_up0 & ~count_down0)
+            count_up0_q <= enq_done & out_first_q & ~out_gen_q;
+            count_up1_q <= enq_done & out_first_q & out_gen_q;
+            count_down0_q <= mc_release & ~mc_release_gen;
+            count_down1_q <= mc_release & mc_release_gen;
+
+            if (count_up0_q & ~count_down0_q)
                 count0_q <= count0_q + 9'd1;
-            else if (count_down0 & ~count_up0)
+            else if (count_down0_q & ~count_up0_q)
                 count0_q <= count0_q - 9'd1;
 
-            if (count_up1 & ~count_down1)
+            if (count_up1_q & ~count_down1_q)
                 count1_q <= count1_q + 9'd1;
-            else if (count_down1 & ~count_up1)
+            else if (count_down1_q & ~count_up1_q)
                 count1_q <= count1_q - 9'd1;
         end
     end

@@ -128,6 +128,7 @@ module tb_ipp_multicast;
     integer     arrival_mark [0:255];
 
     integer     count_ref [0:1];
+    integer     count_lag [0:1];
     integer     errors;
     integer     cycle;
     integer     n_unicast;
@@ -162,8 +163,11 @@ module tb_ipp_multicast;
     always @(posedge clk) begin
         cycle = cycle + 1;
         if (rst_n) begin
-            if (mc_count0 != count_ref[0] || mc_count1 != count_ref[1])
+            // the unit registers its count events, so MC_COUNT follows a cycle late
+            if (mc_count0 != count_lag[0] || mc_count1 != count_lag[1])
                 fail("MC_COUNT differs from the model");
+            count_lag[0] = count_ref[0];
+            count_lag[1] = count_ref[1];
             if (!tbl_done && tbl_rdata != 64'd0)
                 fail("tbl_rdata not zero without tbl_done");
             if (tbl_done && (!tbl_req || tbl_sel != 3'd4))
@@ -424,6 +428,8 @@ module tb_ipp_multicast;
         rec_served = 0;
         count_ref[0] = 0;
         count_ref[1] = 0;
+        count_lag[0] = 0;
+        count_lag[1] = 0;
         ready_pct = 0;
         traffic_on = 1'b0;
         sending_on = 1'b0;
@@ -523,6 +529,8 @@ module tb_ipp_multicast;
         restart = 1'b0;
         count_ref[0] = 0;
         count_ref[1] = 0;
+        count_lag[0] = 0;
+        count_lag[1] = 0;
         ready_pct = 0;
         @(posedge clk);
         if (!rec_space || mc_count0 != 0 || mc_count1 != 0 || !idle)
