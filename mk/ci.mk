@@ -2,7 +2,7 @@
 # tests, the flow through global placement with its floorplan and scan checks,
 # and sign-off's early check on the placed database
 CI_OUT := $(BUILD)/signoff/ci
-CI_ONLY ?= lock,design,bench
+CI_ONLY ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-units ci-signoff ci-early
 
