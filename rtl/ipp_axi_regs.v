@@ -246,11 +246,13 @@ module ipp_axi_regs (
         end
     end
 
-    // accepted transfer
+    // Accepted transfer. The command gate stays shut through aresetn, because a
+    // table command that the core is finishing still reads these fields.
     assign command_load = ((slave_state == SLAVE_WRITE) | (slave_state == SLAVE_READ)) & core_running;
 
     ipp_clock_gate u_command_gate (
         .clk(aclk),
+        .rst_n(1'b1),
         .enable(command_load),
         .test_enable(scan_en),
         .gated_clk(command_clk)
@@ -268,6 +270,7 @@ module ipp_axi_regs (
 
     ipp_clock_gate u_response_gate (
         .clk(aclk),
+        .rst_n(axi_rst_n),
         .enable(response_load),
         .test_enable(scan_en),
         .gated_clk(response_clk)
@@ -359,6 +362,7 @@ module ipp_axi_regs (
 
     ipp_clock_gate u_control_gate (
         .clk(clk),
+        .rst_n(rst_n),
         .enable(control_write),
         .test_enable(scan_en),
         .gated_clk(control_clk)
@@ -386,6 +390,7 @@ module ipp_axi_regs (
 
     ipp_clock_gate u_irq_enable_gate (
         .clk(clk),
+        .rst_n(rst_n),
         .enable(irq_enable_write),
         .test_enable(scan_en),
         .gated_clk(irq_enable_clk)
@@ -426,6 +431,7 @@ module ipp_axi_regs (
 
     ipp_clock_gate u_table_addr_low_gate (
         .clk(clk),
+        .rst_n(rst_n),
         .enable(table_addr_write_low),
         .test_enable(scan_en),
         .gated_clk(table_addr_low_clk)
@@ -433,6 +439,7 @@ module ipp_axi_regs (
 
     ipp_clock_gate u_table_addr_high_gate (
         .clk(clk),
+        .rst_n(rst_n),
         .enable(table_addr_write_high),
         .test_enable(scan_en),
         .gated_clk(table_addr_high_clk)
@@ -467,6 +474,7 @@ module ipp_axi_regs (
 
             ipp_clock_gate u_gate (
                 .clk(clk),
+                .rst_n(rst_n),
                 .enable(data_write[b]),
                 .test_enable(scan_en),
                 .gated_clk(byte_clk)
@@ -494,6 +502,7 @@ module ipp_axi_regs (
 
             ipp_clock_gate u_gate (
                 .clk(clk),
+                .rst_n(rst_n),
                 .enable(counter_events[i]),
                 .test_enable(scan_en),
                 .gated_clk(count_clk)
@@ -528,8 +537,11 @@ module ipp_axi_regs (
         endcase
     end
 
+    // The read gate stays shut through a core reset, because the slave can still
+    // take the value read before the reset in the next two aclk cycles.
     ipp_clock_gate u_read_gate (
         .clk(clk),
+        .rst_n(1'b1),
         .enable(read_access),
         .test_enable(scan_en),
         .gated_clk(read_clk)

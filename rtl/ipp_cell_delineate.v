@@ -45,6 +45,7 @@ module ipp_cell_delineate (
 
     ipp_clock_gate u_prev_gate (
         .clk(clk),
+        .rst_n(rst_n),
         .enable(word_valid),
         .test_enable(scan_en),
         .gated_clk(prev_clk)
@@ -137,6 +138,7 @@ module ipp_cell_delineate (
 
     ipp_clock_gate u_stage_gate (
         .clk(clk),
+        .rst_n(rst_n),
         .enable(word_valid),
         .test_enable(scan_en),
         .gated_clk(stage_clk)
@@ -204,6 +206,7 @@ module ipp_cell_delineate (
 
     ipp_clock_gate u_history_gate (
         .clk(clk),
+        .rst_n(rst_n),
         .enable(stage_payload),
         .test_enable(scan_en),
         .gated_clk(history_clk)
@@ -217,6 +220,7 @@ module ipp_cell_delineate (
 
     ipp_clock_gate u_output_gate (
         .clk(clk),
+        .rst_n(rst_n),
         .enable(stage_check | stage_payload),
         .test_enable(scan_en),
         .gated_clk(output_clk)

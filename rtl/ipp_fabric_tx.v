@@ -189,6 +189,7 @@ module ipp_fabric_tx (
 
     ipp_clock_gate u_request_gate (
         .clk(clk),
+        .rst_n(rst_n),
         .enable(request),
         .test_enable(scan_en),
         .gated_clk(request_clk)
@@ -246,6 +247,7 @@ module ipp_fabric_tx (
 
     ipp_clock_gate u_cell_gate (
         .clk(clk),
+        .rst_n(rst_n),
         .enable(accept),
         .test_enable(scan_en),
         .gated_clk(cell_clk)
@@ -260,6 +262,7 @@ module ipp_fabric_tx (
 
     ipp_clock_gate u_meta_gate (
         .clk(clk),
+        .rst_n(rst_n),
         .enable(meta_load),
         .test_enable(scan_en),
         .gated_clk(meta_clk)
@@ -296,6 +299,7 @@ module ipp_fabric_tx (
 
     ipp_clock_gate u_slice_gate (
         .clk(clk),
+        .rst_n(rst_n),
         .enable(slice_load),
         .test_enable(scan_en),
         .gated_clk(slice_clk)
@@ -327,6 +331,7 @@ module ipp_fabric_tx (
 
     ipp_clock_gate u_ret_gate (
         .clk(clk),
+        .rst_n(rst_n),
         .enable(move),
         .test_enable(scan_en),
         .gated_clk(ret_clk)
@@ -389,9 +394,13 @@ module ipp_fabric_tx (
     assign ev_grant_ignored = ev_grant_ignored_q;
     assign idle = ~pending_q & ~fab_req_q & ~cell_full_q & ~ret_full_q;
 
-    // the request rule keeps the cell registers free for every grant
-    always @(posedge clk)
-        if (accept)
+    // The request rule keeps the cell registers free for every grant. The check is
+    // off during reset, where registers can still hold their start values, and its
+    // empty reset branch keeps rst_n an asynchronous reset for lint and synthesis.
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+        end else if (accept) begin
             assert (!cell_full_q);
+        end
 
 endmodule

@@ -134,7 +134,9 @@ module ipp_ingress_fifo (
         end
     end
 
-    // entries, one clock gate each
+    // Entries, one clock gate each. The gates stay shut through a line reset. The
+    // entries have no reset, and the core side can still be reading one until the
+    // reset flag reaches it.
     wire [34*32-1:0] entries;
 
     genvar slot;
@@ -145,6 +147,7 @@ module ipp_ingress_fifo (
 
             ipp_clock_gate u_gate (
                 .clk(wr_clk),
+                .rst_n(1'b1),
                 .enable(wr_push & (wr_ptr[4:0] == slot)),
                 .test_enable(scan_en),
                 .gated_clk(entry_clk)
@@ -250,6 +253,7 @@ module ipp_ingress_fifo (
 
     ipp_clock_gate u_out_gate (
         .clk(rd_clk),
+        .rst_n(rd_rst_n),
         .enable(out_load),
         .test_enable(scan_en),
         .gated_clk(out_clk)
@@ -260,6 +264,7 @@ module ipp_ingress_fifo (
 
     ipp_clock_gate u_spare_gate (
         .clk(rd_clk),
+        .rst_n(rd_rst_n),
         .enable(spare_load),
         .test_enable(scan_en),
         .gated_clk(spare_clk)

@@ -90,6 +90,7 @@ module ipp_lane_rx (
 
                 ipp_clock_gate u_gate (
                     .clk(clk),
+                    .rst_n(rst_n),
                     .enable(push & (wr_ptr[2:0] == slot)),
                     .test_enable(scan_en),
                     .gated_clk(slot_clk)
@@ -124,6 +125,7 @@ module ipp_lane_rx (
 
     ipp_clock_gate u_word_gate (
         .clk(clk),
+        .rst_n(rst_n),
         .enable(word_out),
         .test_enable(scan_en),
         .gated_clk(word_clk)

@@ -263,6 +263,7 @@ module ipp_lookup (
 
     ipp_clock_gate u_addr_gate (
         .clk(clk),
+        .rst_n(rst_n),
         .enable(addr_load),
         .test_enable(scan_en),
         .gated_clk(addr_clk)
@@ -310,6 +311,7 @@ module ipp_lookup (
 
     ipp_clock_gate u_header_gate (
         .clk(clk),
+        .rst_n(rst_n),
         .enable(header_go),
         .test_enable(scan_en),
         .gated_clk(header_clk)
@@ -328,6 +330,7 @@ module ipp_lookup (
 
     ipp_clock_gate u_stage_gate (
         .clk(clk),
+        .rst_n(rst_n),
         .enable(odd_pop),
         .test_enable(scan_en),
         .gated_clk(stage_clk)
@@ -338,6 +341,7 @@ module ipp_lookup (
 
     ipp_clock_gate u_pending_gate (
         .clk(clk),
+        .rst_n(rst_n),
         .enable(even_pop),
         .test_enable(scan_en),
         .gated_clk(pending_clk)
@@ -382,6 +386,7 @@ module ipp_lookup (
 
     ipp_clock_gate u_result_gate (
         .clk(clk),
+        .rst_n(rst_n),
         .enable(look_q[2]),
         .test_enable(scan_en),
         .gated_clk(result_clk)
@@ -397,6 +402,7 @@ module ipp_lookup (
 
     ipp_clock_gate u_arrival_gate (
         .clk(clk),
+        .rst_n(rst_n),
         .enable(close_go & hit_q),
         .test_enable(scan_en),
         .gated_clk(arrival_clk)

@@ -175,6 +175,7 @@ module ipp_mbist (
 
     ipp_clock_gate u_position_gate (
         .clk(clk),
+        .rst_n(rst_n),
         .enable(position_load),
         .test_enable(scan_en),
         .gated_clk(position_clk)

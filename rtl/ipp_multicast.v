@@ -175,6 +175,7 @@ module ipp_multicast #(
 
             ipp_clock_gate u_gate (
                 .clk(clk),
+                .rst_n(rst_n),
                 .enable(rec_valid & (write_ptr_q == e)),
                 .test_enable(scan_en),
                 .gated_clk(entry_clk)
@@ -295,6 +296,7 @@ module ipp_multicast #(
 
     ipp_clock_gate u_addr_gate (
         .clk(clk),
+        .rst_n(rst_n),
         .enable(addr_load),
         .test_enable(scan_en),
         .gated_clk(addr_clk)
@@ -314,6 +316,7 @@ module ipp_multicast #(
 
     ipp_clock_gate u_job_gate (
         .clk(clk),
+        .rst_n(rst_n),
         .enable(select),
         .test_enable(scan_en),
         .gated_clk(job_clk)
@@ -338,6 +341,7 @@ module ipp_multicast #(
 
     ipp_clock_gate u_out_gate (
         .clk(clk),
+        .rst_n(rst_n),
         .enable(move),
         .test_enable(scan_en),
         .gated_clk(out_clk)
@@ -391,9 +395,13 @@ module ipp_multicast #(
 
     assign idle = ~job_busy_q & ~hd_pending_q & ~enq_pending_q & rec_empty & ~tbl_busy_q;
 
-    // the transmitter pushes only while rec_space is high
-    always @(posedge clk)
-        if (rec_valid)
+    // The transmitter pushes only while rec_space is high. The check is off during
+    // reset, where registers can still hold their start values, and its empty reset
+    // branch keeps rst_n an asynchronous reset for lint and synthesis.
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+        end else if (rec_valid) begin
             assert (rec_space);
+        end
 
 endmodule

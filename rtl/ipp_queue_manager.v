@@ -185,6 +185,7 @@ module ipp_queue_manager (
 
     ipp_clock_gate u_port_gate (
         .clk(clk),
+        .rst_n(rst_n),
         .enable(link_men),
         .test_enable(scan_en),
         .gated_clk(port_clk)
@@ -313,6 +314,7 @@ module ipp_queue_manager (
 
             ipp_clock_gate u_head_gate (
                 .clk(clk),
+                .rst_n(rst_n),
                 .enable(head_load),
                 .test_enable(scan_en),
                 .gated_clk(head_clk)
@@ -332,6 +334,7 @@ module ipp_queue_manager (
 
             ipp_clock_gate u_tail_gate (
                 .clk(clk),
+                .rst_n(rst_n),
                 .enable(tail_load),
                 .test_enable(scan_en),
                 .gated_clk(tail_clk)
@@ -404,6 +407,7 @@ module ipp_queue_manager (
 
     ipp_clock_gate u_free_head_gate (
         .clk(clk),
+        .rst_n(rst_n),
         .enable(free_head_load),
         .test_enable(scan_en),
         .gated_clk(free_head_clk)
@@ -420,6 +424,7 @@ module ipp_queue_manager (
 
     ipp_clock_gate u_free_tail_gate (
         .clk(clk),
+        .rst_n(rst_n),
         .enable(free_tail_load),
         .test_enable(scan_en),
         .gated_clk(free_tail_clk)
@@ -440,13 +445,19 @@ module ipp_queue_manager (
     assign init_done = init_done_q;
     assign idle = init_done_q & ~take_q & ~alloc_pending_q & ~port_men_q & ~read1_valid_q & ~read2_valid_q;
 
-    // only known heads are dequeued, and a take needs a known free head
-    always @(posedge clk)
-        if (deq_valid)
+    // Only known heads are dequeued, and a take needs a known free head. The checks
+    // are off during reset, where registers can still hold their start values, and
+    // their empty reset branches keep rst_n an asynchronous reset for lint and synthesis.
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+        end else if (deq_valid) begin
             assert (head_valid[deq_class]);
+        end
 
-    always @(posedge clk)
-        if (free_take)
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+        end else if (free_take) begin
             assert (free_valid);
+        end
 
 endmodule

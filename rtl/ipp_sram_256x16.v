@@ -53,6 +53,7 @@ module ipp_sram_256x16 (
 
     ipp_clock_gate u_read_gate (
         .clk(clk),
+        .rst_n(1'b1),
         .enable(read_done_q),
         .test_enable(scan_en),
         .gated_clk(read_clk)
