@@ -224,35 +224,40 @@ chosen, in this order of priority:
    * - dequeue of class c (from a grant)
      - read Q[head c], unless head c = tail c
      - the class's head is unknown (``head_valid`` low) until the read returns, then head c and its tag come from the entry; with head c = tail c the list becomes empty without a read
+   * - allocation (``free_take``)
+     - read Q[free head], unless free head = free tail
+     - ``free_valid`` is low from the cycle after the take until the read returns; the take itself is never refused
    * - enqueue of slot s with tag t to class c
      - write Q[tail c] = {t, s}, unless the list is empty
      - tail c = s; an empty list takes s as head and tail, with head tag t, without a write
    * - release of slot s
      - write Q[free tail] = s, unless the free list is empty
      - free tail = s; an empty free list takes s as head and tail
-   * - allocation (``free_take``)
-     - read Q[free head], unless free head = free tail
-     - ``free_valid`` is low from the cycle after the take until the read returns; the take itself is never refused
 
 A lower operation waits while a higher one uses the port (its ready is low in
-that cycle). The allocation is the exception, because the lookup reads
-``free_valid`` low as an empty free list and so cannot be refused. The queue
-manager registers ``free_take``, because it comes from the far side of the die,
-and chooses the read in the next cycle, or in the first later cycle without a
-dequeue, ahead of any enqueue or release. A read left behind enqueues could find
-the taken slot already queued with another slot linked behind it, which
-rewrites the entry and loses the rest of the free list. A dequeue's read is
-never delayed. A returning read's slot and tag are passed to ``head_slot`` and
-``head_tag`` (or ``free_slot``) in the cycle in which they reach the wrapper's
-register, so the class's head is known again three cycles after the dequeue, in
-time for the next request. ``deq_valid`` is given only for a class whose
-``head_valid`` is high. Where a dequeue, or an allocation in the cycle after its
-take, empties a list in the same cycle as an enqueue or a release to that list,
-the arriving slot becomes head and tail directly. A read never sees a write that
-is still waiting, because an enqueue or release is accepted only in the cycle in
-which its write is chosen, and the macro sees the operations in that order. After reset and after each memory test, Q[i] = i + 1 is written for
-every slot, the free list runs from slot 0 to slot 255, and every class list is
-empty.
+that cycle). The allocation is the exception. Its take is never refused, because
+the lookup reads ``free_valid`` low as an empty free list, and only its read can
+wait. The queue manager registers ``free_take``, because it comes from the far
+side of the die, and chooses the read in the next cycle, or in the first later
+cycle without a dequeue. Enqueue and release wait until the read has been
+chosen. A read left behind enqueues could find the taken slot already queued
+with another slot linked behind it, which rewrites the entry and loses the rest
+of the free list. A dequeue's read is never delayed. A returning read's slot and
+tag are passed to ``head_slot`` and ``head_tag`` (or ``free_slot``) in the cycle
+in which they reach the wrapper's register, so the class's head is known again
+three cycles after the dequeue. The transmitter dequeues in the cycle after the
+grant, so after a grant in cycle 13 the head is known in cycle 17, the cycle in
+which the next request is chosen, with no cycle to spare. The free head is known
+again four cycles after a take, or five if a dequeue delays the read, which can
+happen only once because dequeues are a cell time apart. ``deq_valid`` is given
+only for a class whose ``head_valid`` is high. Where a dequeue, or an allocation
+in the cycle after its take, empties a list in the same cycle as an enqueue or a
+release to that list, the arriving slot becomes head and tail directly. A read
+never sees a write that is still waiting, because an enqueue or release is
+accepted only in the cycle in which its write is chosen, and the macro sees the
+operations in that order. After reset and after each memory test, Q[i] = i + 1
+is written for every slot, the free list runs from slot 0 to slot 255, and every
+class list is empty.
 
 ``ipp_fabric_tx`` requests in cycle 0 of the cell time, following the class rule
 of the interface document, and remembers the class and slot that it requested.
