@@ -6,6 +6,12 @@ const
   RDEPTH: 1;
   NCOPY:  2;
 
+  -- the dequeue leaves from the registered grant, and the link memory read
+  -- gives the class's next head three cycles later
+  DEQ_DELAY: 1;
+  HEAD_LATENCY: 3;
+  REQ_CYCLE: 17;
+
 type
   Slot:   scalarset(NSLOT);
   Class:  0..NCLASS-1;
@@ -14,7 +20,8 @@ type
   Count:  0..NSLOT;
   RecCount: 0..RDEPTH;
   Conn:   enum { UNI0, UNI1, MULTI };
-  Phase:  enum { PRE, WIN, POST };
+  Phase:  enum { PRE, W10, W11, W12, W13, POST };
+  Cycle:  0..REQ_CYCLE + DEQ_DELAY + HEAD_LATENCY;
 
   SlotQueue: record
     n: Count;
@@ -64,6 +71,9 @@ var
   req_slot: Slot;
   req_port: boolean;
   granted: boolean;
+  head_wait: boolean;
+  wait_class: Class;
+  head_due: Cycle;
   cell_valid: boolean;
   cell_old: boolean;
   cell_slot: Slot;
@@ -150,6 +160,52 @@ begin
   return false;
 end;
 
+-- head_valid as the transmitter sees it in cycle 17
+
+function head_known(c: Class): boolean;
+begin
+  return lists[c].n > 0 & !(head_wait & wait_class = c & head_due > REQ_CYCLE);
+end;
+
+function any_known(): boolean;
+begin
+  for c: Class do
+    if head_known(c) then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+function pick_known(): Class;
+var c: Class;
+begin
+  c := start_class;
+  for i := 0 to NCLASS - 1 do
+    if head_known(c) then
+      return c;
+    end;
+    c := (c + 1) % NCLASS;
+  end;
+  return start_class;
+end;
+
+function window_cycle(p: Phase): Cycle;
+begin
+  switch p
+    case W10: return 10;
+    case W11: return 11;
+    case W12: return 12;
+    case W13: return 13;
+  end;
+  error "grant outside the window";
+end;
+
+function in_window(p: Phase): boolean;
+begin
+  return p = W10 | p = W11 | p = W12 | p = W13;
+end;
+
 startstate "reset"
 begin
   undefine free_list;
@@ -181,6 +237,9 @@ begin
   undefine req_slot;
   undefine req_port;
   granted := false;
+  head_wait := false;
+  undefine wait_class;
+  undefine head_due;
   cell_valid := false;
   cell_old := false;
   undefine cell_slot;
@@ -261,7 +320,7 @@ begin
   undefine arr_slot;
 end;
 
--- transmitter: the cell time runs PRE (cycles 1 to 9), WIN (10 to 13), POST (14 to 17, 0)
+-- transmitter: the cell time runs PRE (cycles 1 to 9), W10 to W13, POST (14 to 17, 0)
 
 rule "cycle 0"
   phase = POST
@@ -271,15 +330,22 @@ begin
   if cell_valid then
     cell_old := true;
   end;
-  if any_queued() & rec_n < RDEPTH & !ret_valid then
-    c := pick_class();
-    req_valid := true;
-    req_class := c;
-    req_slot := lists[c].q[0];
-    req_port := cells[req_slot].port;
-    assert cells[req_slot].class = c "head is in the wrong class";
+  if rec_n < RDEPTH & !ret_valid then
+    assert (any_known() = any_queued()) & (any_queued() -> pick_known() = pick_class())
+      "request misses a queued head";
+    if any_known() then
+      c := pick_known();
+      req_valid := true;
+      req_class := c;
+      req_slot := lists[c].q[0];
+      req_port := cells[req_slot].port;
+      assert cells[req_slot].class = c "head is in the wrong class";
+    end;
   end;
   granted := false;
+  head_wait := false;
+  undefine wait_class;
+  undefine head_due;
   phase := PRE;
 end;
 
@@ -287,11 +353,22 @@ rule "cycle 10"
   phase = PRE & !(cell_valid & cell_old & !ret_valid)
 ==>
 begin
-  phase := WIN;
+  phase := W10;
+end;
+
+rule "next window cycle"
+  phase = W10 | phase = W11 | phase = W12
+==>
+begin
+  switch phase
+    case W10: phase := W11;
+    case W11: phase := W12;
+    case W12: phase := W13;
+  end;
 end;
 
 rule "cycle 14"
-  phase = WIN
+  phase = W13
 ==>
 begin
   if req_valid then
@@ -322,7 +399,7 @@ rule "grant"
 ==>
 var s: Slot;
 begin
-  if phase = WIN & req_valid & !granted then
+  if in_window(phase) & req_valid & !granted then
     assert !cell_valid "grant while the cell registers are busy";
     assert lists[req_class].n > 0 "grant for an empty class";
     s := lists[req_class].q[0];
@@ -335,6 +412,11 @@ begin
       end;
     end;
     pop(lists[req_class]);
+    if lists[req_class].n > 0 then
+      head_wait := true;
+      wait_class := req_class;
+      head_due := window_cycle(phase) + DEQ_DELAY + HEAD_LATENCY;
+    end;
     cells[s].sent := cells[s].sent + 1;
     cell_valid := true;
     cell_old := false;
