@@ -207,9 +207,9 @@ We also held the RTL against the specification's paragraph. The priority table
 listed the allocation last, while the paragraph's text and the RTL choose its
 read ahead of enqueue and release. The table now lists it second, and the
 paragraph also gives the cycle-17 case and the free head's latency. The
-description of the queue manager's registers just before that paragraph still
-says that the next head's tag is known two cycles after a dequeue. That held
-before the port registers, and it is three cycles now. The RTL's two-or-more
+description of the queue manager's registers just before that paragraph said
+that the next head's tag is known two cycles after a dequeue. That held before
+the port registers, and it now says three cycles. The RTL's two-or-more
 flags stand in for the head and tail compare of the specification, and the
 model checks that they agree. We found nothing else in the RTL that the
 specification does not state, and nothing stated there that the RTL does not do.

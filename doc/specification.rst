@@ -208,7 +208,9 @@ The queue manager keeps head, tail and head tag registers for four class lists
 and head and tail registers for the free list, all in one 256 x 16 link memory
 whose entry holds the next slot [7:0] and that slot's routing tag [13:8]. Because
 the link entry carries the tag of the slot that it points at, the next head's
-tag is known two cycles after a dequeue without reading the cell store.
+tag is known three cycles after a dequeue without reading the cell store. A
+grant in cycle 13 is dequeued in cycle 14, so the next head is known in cycle
+17, the cycle in which the next request is chosen.
 
 Link memory access. Q has one port. An operation is chosen in one cycle and
 presented to the macro from registers in the next, and a read's data is in the
