@@ -1,6 +1,7 @@
 // The AXI4-Lite slave on aclk takes one transfer at a time and hands it to the core side as
 // a request level held until the core acknowledges it, so the phase of aclk against the
-// pairs of core edges never matters. Registers, counters and table commands live on
+// pairs of core edges never matters. The core copies the command into its own registers
+// when it first sees the request, and keeps registers, counters and table commands on
 // core_clk. The slave learns of a core reset through a synchronizer and answers the open
 // transfer with SLVERR.
 module ipp_axi_regs (
@@ -109,6 +110,10 @@ module ipp_axi_regs (
     reg         core_alive;
     reg  [1:0]  core_state;
     reg         request_seen;
+    reg         core_write;
+    reg  [15:2] core_addr;
+    reg  [31:0] core_wdata;
+    reg  [3:0]  core_strb;
     reg         tbl_req_q;
     reg  [31:0] core_rdata;
     reg  [31:0] read_value;
@@ -120,6 +125,8 @@ module ipp_axi_regs (
     reg  [3:0]  table_addr_high;
     reg  [11:0] event_q;
     reg         mbist_done_seen;
+    wire        copy_load;
+    wire        copy_clk;
     wire [15:0] offset;
     wire        access;
     wire        write_access;
@@ -246,8 +253,8 @@ module ipp_axi_regs (
         end
     end
 
-    // Accepted transfer. The command gate stays shut through aresetn, because a
-    // table command that the core is finishing still reads these fields.
+    // Accepted transfer. The command gate stays shut through aresetn. The fields
+    // have no reset, and the core can take its copy of them as aresetn drops the request.
     assign command_load = ((slave_state == SLAVE_WRITE) | (slave_state == SLAVE_READ)) & core_running;
 
     ipp_clock_gate u_command_gate (
@@ -304,8 +311,7 @@ module ipp_axi_regs (
     assign irq = irq_q;
 
     // Core side. The request is registered once before use, because aresetn drops it at
-    // any moment. The command fields need no such care, since they hold still while the
-    // core is busy.
+    // any moment.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             request_seen <= 1'b0;
@@ -313,17 +319,38 @@ module ipp_axi_regs (
             request_seen <= slave_req;
     end
 
-    assign offset = {cmd_addr, 2'b00};
+    // Core copy of the command. It follows the aclk fields in every idle cycle without a
+    // request and holds from the cycle that sees one, so the decode below starts from
+    // core registers. Loading on the request alone could miss a request that aresetn
+    // drops just as request_seen takes it.
+    assign copy_load = (core_state == CORE_IDLE) & ~request_seen;
+
+    ipp_clock_gate u_copy_gate (
+        .clk(clk),
+        .rst_n(rst_n),
+        .enable(copy_load),
+        .test_enable(scan_en),
+        .gated_clk(copy_clk)
+    );
+
+    always @(posedge copy_clk) begin
+        core_write <= cmd_write;
+        core_addr <= cmd_addr;
+        core_wdata <= cmd_wdata;
+        core_strb <= cmd_strb;
+    end
+
+    assign offset = {core_addr, 2'b00};
     assign access = (core_state == CORE_IDLE) & request_seen;
-    assign write_access = access & cmd_write;
-    assign read_access = access & ~cmd_write;
+    assign write_access = access & core_write;
+    assign read_access = access & ~core_write;
 
     // Table 5 to 7 has no unit behind it, so such a command ends without a request.
     assign table_none = table_addr[11] & (table_addr[10] | table_addr[9]);
-    assign table_command = write_access & (offset == OFFSET_TABLE_CMD) & cmd_strb[0] & (cmd_wdata[0] | cmd_wdata[1]);
+    assign table_command = write_access & (offset == OFFSET_TABLE_CMD) & core_strb[0] & (core_wdata[0] | core_wdata[1]);
     assign table_finish = (core_state == CORE_TABLE) & ((tbl_req_q & tbl_done) | (table_none & init_done));
-    assign table_read = (core_state == CORE_TABLE) & ~cmd_wdata[0];
-    assign table_read_done = table_finish & ~cmd_wdata[0];
+    assign table_read = (core_state == CORE_TABLE) & ~core_wdata[0];
+    assign table_read_done = table_finish & ~core_wdata[0];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -352,13 +379,13 @@ module ipp_axi_regs (
     end
 
     assign tbl_req = tbl_req_q;
-    assign tbl_write = tbl_req_q & cmd_wdata[0];
+    assign tbl_write = tbl_req_q & core_wdata[0];
     assign tbl_sel = table_addr[11:9];
     assign tbl_index = table_addr[8:0];
     assign tbl_wdata = table_data;
 
     // CONTROL
-    assign control_write = write_access & (offset == OFFSET_CONTROL) & cmd_strb[0];
+    assign control_write = write_access & (offset == OFFSET_CONTROL) & core_strb[0];
 
     ipp_clock_gate u_control_gate (
         .clk(clk),
@@ -372,21 +399,21 @@ module ipp_axi_regs (
         if (!rst_n)
             mc_gen_q <= 1'b0;
         else
-            mc_gen_q <= cmd_wdata[1];
+            mc_gen_q <= core_wdata[1];
     end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             mbist_request_q <= 1'b0;
         else
-            mbist_request_q <= control_write & cmd_wdata[0];
+            mbist_request_q <= control_write & core_wdata[0];
     end
 
     assign mc_gen = mc_gen_q;
     assign mbist_request = mbist_request_q;
 
     // IRQ_ENABLE
-    assign irq_enable_write = write_access & (offset == OFFSET_IRQ_ENABLE) & cmd_strb[0];
+    assign irq_enable_write = write_access & (offset == OFFSET_IRQ_ENABLE) & core_strb[0];
 
     ipp_clock_gate u_irq_enable_gate (
         .clk(clk),
@@ -400,7 +427,7 @@ module ipp_axi_regs (
         if (!rst_n)
             irq_enable <= 4'd0;
         else
-            irq_enable <= cmd_wdata[3:0];
+            irq_enable <= core_wdata[3:0];
     end
 
     // events, registered once
@@ -416,7 +443,7 @@ module ipp_axi_regs (
 
     // IRQ_STATUS, an event wins over a clear in the same cycle
     assign irq_set = {event_q[6] | event_q[8], event_q[5], event_q[4], mbist_done & ~mbist_done_seen};
-    assign irq_clear = {4{write_access & (offset == OFFSET_IRQ_STATUS) & cmd_strb[0]}} & cmd_wdata[3:0];
+    assign irq_clear = {4{write_access & (offset == OFFSET_IRQ_STATUS) & core_strb[0]}} & core_wdata[3:0];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -426,8 +453,8 @@ module ipp_axi_regs (
     end
 
     // TABLE_ADDR
-    assign table_addr_write_low = write_access & (offset == OFFSET_TABLE_ADDR) & cmd_strb[0];
-    assign table_addr_write_high = write_access & (offset == OFFSET_TABLE_ADDR) & cmd_strb[1];
+    assign table_addr_write_low = write_access & (offset == OFFSET_TABLE_ADDR) & core_strb[0];
+    assign table_addr_write_high = write_access & (offset == OFFSET_TABLE_ADDR) & core_strb[1];
 
     ipp_clock_gate u_table_addr_low_gate (
         .clk(clk),
@@ -449,21 +476,21 @@ module ipp_axi_regs (
         if (!rst_n)
             table_addr_low <= 8'd0;
         else
-            table_addr_low <= cmd_wdata[7:0];
+            table_addr_low <= core_wdata[7:0];
     end
 
     always @(posedge table_addr_high_clk or negedge rst_n) begin
         if (!rst_n)
             table_addr_high <= 4'd0;
         else
-            table_addr_high <= cmd_wdata[11:8];
+            table_addr_high <= core_wdata[11:8];
     end
 
     assign table_addr = {table_addr_high, table_addr_low};
 
     // TABLE_DATA_LO and TABLE_DATA_HI, one gate per byte. The data select holds still
     // through a table command, so tbl_done only reaches the eight gate enables.
-    assign data_strobe = {cmd_strb & {4{offset == OFFSET_TABLE_DATA_HI}}, cmd_strb & {4{offset == OFFSET_TABLE_DATA_LO}}};
+    assign data_strobe = {core_strb & {4{offset == OFFSET_TABLE_DATA_HI}}, core_strb & {4{offset == OFFSET_TABLE_DATA_LO}}};
     assign data_write = ({8{write_access}} & data_strobe) | {8{table_read_done}};
 
     genvar b;
@@ -484,7 +511,7 @@ module ipp_axi_regs (
                 if (!rst_n)
                     value <= 8'd0;
                 else
-                    value <= table_read ? (tbl_rdata[8*b+7:8*b] & {8{~table_none}}) : cmd_wdata[8*(b%4)+7:8*(b%4)];
+                    value <= table_read ? (tbl_rdata[8*b+7:8*b] & {8{~table_none}}) : core_wdata[8*(b%4)+7:8*(b%4)];
             end
 
             assign table_data[8*b+7:8*b] = value;

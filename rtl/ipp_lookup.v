@@ -81,6 +81,7 @@ module ipp_lookup (
     reg         arr_valid_q;
     reg         tbl_busy_q;
     reg  [2:0]  tbl_stage_q;
+    reg  [3:0]  tbl_read_way_q;
     reg         ev_miss_q;
     reg         ev_no_slot_q;
 
@@ -286,25 +287,26 @@ module ipp_lookup (
     // The clear writes zero, table writes take the held command data.
     assign way_wdata = tbl_wdata & {64{~clear_q}};
 
-    // table commands
+    // Table commands. The read data select is registered a stage early from the held
+    // command, because tbl_write and tbl_sel come from the register file across the die
+    // and tbl_rdata goes back there in the same cycle.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             tbl_busy_q <= 1'b0;
             tbl_stage_q <= 3'b000;
+            tbl_read_way_q <= 4'b0000;
         end else begin
             tbl_busy_q <= tbl_issue | (tbl_busy_q & (tbl_req | (|tbl_stage_q)));
             tbl_stage_q <= {tbl_stage_q[1:0], tbl_issue};
+            tbl_read_way_q <= {4{tbl_stage_q[1] & ~tbl_write}} & (4'b0001 << tbl_sel[1:0]);
         end
     end
 
     assign tbl_done = tbl_stage_q[2];
-    wire tbl_read_done;
-
-    assign tbl_read_done = tbl_stage_q[2] & ~tbl_write;
-    assign tbl_rdata = ({64{tbl_read_done & (tbl_sel[1:0] == 2'd0)}} & way0_rdata)
-                     | ({64{tbl_read_done & (tbl_sel[1:0] == 2'd1)}} & way1_rdata)
-                     | ({64{tbl_read_done & (tbl_sel[1:0] == 2'd2)}} & way2_rdata)
-                     | ({64{tbl_read_done & (tbl_sel[1:0] == 2'd3)}} & way3_rdata);
+    assign tbl_rdata = ({64{tbl_read_way_q[0]}} & way0_rdata)
+                     | ({64{tbl_read_way_q[1]}} & way1_rdata)
+                     | ({64{tbl_read_way_q[2]}} & way2_rdata)
+                     | ({64{tbl_read_way_q[3]}} & way3_rdata);
 
     // header registers
     wire header_clk;

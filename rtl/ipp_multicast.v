@@ -90,6 +90,7 @@ module ipp_multicast #(
     reg         enq_pending_q;
     reg         tbl_busy_q;
     reg  [2:0]  tbl_stage_q;
+    reg         tbl_read_done_q;
     reg  [8:0]  count0_q;
     reg  [8:0]  count1_q;
 
@@ -200,6 +201,7 @@ module ipp_multicast #(
             enq_pending_q <= 1'b0;
             tbl_busy_q <= 1'b0;
             tbl_stage_q <= 3'b000;
+            tbl_read_done_q <= 1'b0;
             cl_men_q <= 1'b0;
             cl_wen_q <= 1'b0;
             cl_ren_q <= 1'b0;
@@ -211,6 +213,7 @@ module ipp_multicast #(
             enq_pending_q <= 1'b0;
             tbl_busy_q <= 1'b0;
             tbl_stage_q <= 3'b000;
+            tbl_read_done_q <= 1'b0;
             cl_men_q <= 1'b0;
             cl_wen_q <= 1'b0;
             cl_ren_q <= 1'b0;
@@ -240,6 +243,7 @@ module ipp_multicast #(
 
             tbl_busy_q <= tbl_issue | (tbl_busy_q & (tbl_req | (|tbl_stage_q)));
             tbl_stage_q <= {tbl_stage_q[1:0], tbl_issue};
+            tbl_read_done_q <= tbl_stage_q[1] & ~tbl_write;
 
             cl_men_q <= (select & (select_rec | arr_entry[0])) | tbl_issue;
             cl_wen_q <= tbl_issue & tbl_write;
@@ -364,12 +368,10 @@ module ipp_multicast #(
     assign enq_slot = out_slot_q;
     assign enq_tag = out_tag_q;
 
-    // table command results
-    wire tbl_read_done;
-
-    assign tbl_read_done = tbl_stage_q[2] & ~tbl_write;
+    // Table command results. The read data select is registered a stage early from
+    // the held command, because tbl_write comes from the register file across the die.
     assign tbl_done = tbl_stage_q[2];
-    assign tbl_rdata = {64{tbl_read_done}} & copy_entry;
+    assign tbl_rdata = {64{tbl_read_done_q}} & copy_entry;
 
     ipp_sram_512x64 u_copy_list (
         .clk(clk),
