@@ -146,7 +146,7 @@ macro is instance ``u_macro``, under these instances:
 Every register bank with a load enable sits behind an ``ipp_clock_gate``, whose
 test enable is ``scan_en``. A gate also stays open while the reset of its own
 domain is asserted, so that every register with a reset sees a clock edge
-during the reset, whatever state it started in. Six gates keep their clock
+during the reset, whatever state it started in. A few gates keep their clock
 closed in reset, because their registers have no reset and another domain may
 still read them: the two SRAM wrappers' read registers, the ingress FIFO's
 entries, the AXI command fields and the AXI core read register.
