@@ -72,3 +72,41 @@ export PRE_IO_PLACEMENT_TCL = $(IPP_FLOW)/pins.tcl
 export PLACE_DENSITY = 0.56
 export POST_GLOBAL_PLACE_TCL = $(IPP_FLOW)/scan_insert_hook.tcl
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree
+# Liberty's fanout limit of 8 binds the clock nets too, so a leaf cluster
+# holds 8 sinks at most and the trunk gets a buffer every 100 um. Timing
+# repair runs in POST_CTS_TCL, once the port delays have been read again
+# against the built tree. Left to itself the builder uses sg13g2_buf_16
+# throughout, and 2,483 of them did not fit the west column (run cts-1).
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+# The tree's default-width rule doubled the tracks of its trunk nets, and
+# those over the SRAM rows, where only TopMetal1 is left, kept global
+# routing from converging (run route-2). CTS_ARGS replaces the settings
+# above, so they are given again as flags.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
+	-sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+	-buf_list "$(CTS_BUF_LIST)" -apply_ndr none
+export PRE_CTS_TCL = $(IPP_FLOW)/cts_pre.tcl
+export POST_CTS_TCL = $(IPP_FLOW)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export IPP_SDC = $(SDC_FILE)
+export IPP_SRAM_CLOCK_ADVANCE = 1.3
+export SETUP_SLACK_MARGIN = 0.0
+export HOLD_SLACK_MARGIN = 0.05
+
+# Routing
+# Tracks and the layer adjustments are set in the floorplan (tracks.tcl and
+# route_layers.tcl), and route_pre.tcl changes Metal3's. Antenna repair runs
+# at global route and up to three times after detailed route.
+export PRE_GLOBAL_ROUTE_TCL = $(IPP_FLOW)/route_pre.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# Final
+export USE_FILL = 0

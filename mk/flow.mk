@@ -66,3 +66,101 @@ $(FLOW_STAMPS)/place_checked: $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_CONSTRAINT
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_3_check_floorplan \
 		IPP_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb
 	touch $@
+
+# Clock tree, global and detailed route, final and hand-off views
+CTS_SETTINGS := $(call flow_settings,cts,Clock,)
+ROUTE_SETTINGS := $(call flow_settings,route,Routing,)
+FINAL_SETTINGS := $(call flow_settings,final,Final,)
+FLOW_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/ipp/$(FLOW_VARIANT)
+FLOW_VIEWS := $(FLOW_WORK)/views/$(FLOW_VARIANT)
+FLOW_MODES := flow func shift capture
+
+# One session a mode, since a session holds one set of constraints
+define stage_report
+	for mode in $(FLOW_MODES); do \
+		$(if $(4),$(4),$(ORFS)) run RUN_SCRIPT=$(CURDIR)/flow/route_report.tcl RUN_LOG_NAME_STEM=$(1)_report_$$mode \
+			IPP_ODB=$(2) IPP_STAGE=$(1) IPP_MODE=$$mode IPP_PARASITICS=$(3) IPP_ROOT=$(CURDIR) || exit 1; \
+	done
+	@grep -h -A12 '^Mode' $(addprefix $(subst /results/,/reports/,$(dir $(2)))$(1)_timing_,$(addsuffix .rpt,$(FLOW_MODES)))
+endef
+
+.PHONY: cts grt route final views
+cts: $(FLOW_STAMPS)/cts_reported
+grt: $(FLOW_STAMPS)/grt_reported
+route: $(FLOW_RESULTS)/5_route.odb
+final: $(FLOW_STAMPS)/final_reported
+views: $(FLOW_VIEWS)/ipp.lef
+
+# Resizing and detailed placement belong to ORFS's place stage but run here,
+# so that make place stops at the checked global placement.
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/place_checked $(CTS_SETTINGS) $(FLOW_CONSTRAINTS) \
+		flow/cts_pre.tcl flow/cts_post.tcl
+	$(ORFS) clean_cts
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(ORFS) do-4_1_cts do-4_cts
+
+$(FLOW_STAMPS)/cts_reported: $(FLOW_RESULTS)/4_cts.odb flow/route_report.tcl
+	$(call stage_report,4_cts,$(FLOW_RESULTS)/4_cts.odb,placement)
+	cat $(FLOW_REPORTS)/4_cts_sram_clock.rpt
+	touch $@
+
+# Global routing stops on any overflow. Detailed routing starts from a
+# reported global route only.
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/cts_reported $(ROUTE_SETTINGS) flow/route_pre.tcl
+	$(ORFS) clean_route
+	$(ORFS) do-5_1_grt
+
+$(FLOW_STAMPS)/grt_reported: $(FLOW_RESULTS)/5_1_grt.odb flow/route_report.tcl
+	$(call stage_report,5_1_grt,$(FLOW_RESULTS)/5_1_grt.odb,global_routing)
+	grep -A14 'Final congestion report' $(FLOW_LOGS)/5_1_grt.log | tail -12
+	touch $@
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/grt_reported
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	grep 'Number of violations' $(FLOW_LOGS)/5_2_route.log | tail -1
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FINAL_SETTINGS)
+	$(ORFS) clean_finish
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS) do-gds
+
+$(FLOW_STAMPS)/final_reported: $(FLOW_RESULTS)/6_final.gds flow/route_report.tcl flow/route_image.py
+	$(call stage_report,6_final,$(FLOW_RESULTS)/6_final.odb,$(FLOW_RESULTS)/6_final.spef)
+	IPP_LEFS="$(FLOW_LEFS)" IPP_DEF=$(FLOW_RESULTS)/6_final.def IPP_PNG=$(FLOW_REPORTS)/6_final.png \
+		klayout -zz -r flow/route_image.py
+	touch $@
+
+# Hand-off views
+# Each corner's Liberty view is written in a session of its own, because with
+# both corners loaded the fast view gets the slow clock-to-output.
+$(FLOW_VIEWS)/ipp.lef: $(FLOW_STAMPS)/final_reported flow/views.tcl
+	rm -rf $(FLOW_VIEWS)
+	mkdir -p $(FLOW_VIEWS)
+	for corner in slow fast; do \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner CORNERS=$$corner \
+			IPP_VIEWS=$(FLOW_VIEWS) IPP_ROOT=$(CURDIR) || exit 1; \
+	done
+	cp $(FLOW_RESULTS)/6_final.v $(FLOW_VIEWS)/ipp.v
+	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_VIEWS)/ipp.spef
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_VIEWS)/ipp.gds
+	cp constraints/ipp_common.tcl $(addprefix constraints/ipp_,$(addsuffix .sdc,$(FLOW_MODES))) $(FLOW_VIEWS)/
+	ls -l $(FLOW_VIEWS)
+
+# Timing ECO on the routed block
+# A round reads this variant's final database and writes the variant
+# $(FLOW_VARIANT)_eco, whose 6_final.* the sign-off configuration can name.
+ECO_VARIANT := $(FLOW_VARIANT)_eco
+ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/ipp/$(ECO_VARIANT)
+ECO_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES)
+
+.PHONY: eco
+eco: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(FLOW_STAMPS)/final_reported flow/eco.tcl
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/ipp_power_sources.toml $(ECO_RESULTS)/
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco IPP_ECO_SOURCE=$(FLOW_RESULTS)
+	$(ECO_ORFS) do-6_report do-gds
+	$(call stage_report,6_final,$(ECO_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final.spef,$(ECO_ORFS))
