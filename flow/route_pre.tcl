@@ -6,6 +6,10 @@
 # 0.5 gave it.
 set_global_routing_layer_adjustment Metal3 0.2
 
+# In route-4 the same channel mouths still held about 120 of overflow, so
+# Metal5, the other horizontal layer, gives up its reserve there too.
+set_global_routing_layer_adjustment Metal5 0.0
+
 # In route-2 what remained was vertical and over the SRAM columns, where
 # TopMetal1 is the only vertical layer left and its straps already take a
 # quarter of the tracks.

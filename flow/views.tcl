@@ -1,14 +1,14 @@
 # Liberty view of the routed block at one corner, and its LEF abstract
 
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
-
 set corner $::env(CORNERS)
 if { [llength $corner] != 1 } {
   utl::error FLW 960 "views are written one corner a session, not for $corner"
 }
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Functional constraints without the input driving cells
 # write_timing_model would count the driving cell into every arc, and the

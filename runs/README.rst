@@ -2,8 +2,8 @@ Runs
 ====
 
 Each run that decided something has a record of its own:
-``grid_trial.rst``, ``recycle_depth.rst``, ``placement.rst`` and
-``checks.rst``. Timing is at the slow corner with 5% OCV and the flow's SDC,
+``grid_trial.rst``, ``recycle_depth.rst``, ``placement.rst``,
+``checks.rst``, ``clock_tree.rst`` and ``routing.rst``. Timing is at the slow corner with 5% OCV and the flow's SDC,
 before any clock tree. Hold is at the fast corner with ideal clocks and no
 hold repair. Overflow is the global placer's final density overflow, since no
 run has reached global routing. Area is the standard-cell area without the
@@ -92,6 +92,76 @@ SRAMs.
      - 0.099
      - not run
      - 494,471
+
+   * - cts-1
+     - clock tree (detailed placement failed)
+     -
+     -
+     -
+     -
+     - not run
+     -
+   * - cts-2
+     - clock tree
+     - −0.480 (``aclk``, ``func``)
+     - −0.82 (``aclk``, ``func``)
+     - −0.586 (``func``)
+     -
+     - not run
+     -
+   * - cts-3
+     - clock tree
+     - 0.082 (``core_clk``, ``func``)
+     - 0
+     - −0.051 (``func``)
+     -
+     - not run
+     -
+   * - route-1
+     - global route (stopped)
+     - not reported
+     -
+     -
+     - 32,587
+     - not run
+     -
+   * - route-2
+     - global route (stopped)
+     - 0.264 (``core_clk``, ``func``)
+     - 0
+     - 0.028 (``func``), −0.125 (``shift``)
+     - 1,553
+     - not run
+     - 588,711
+   * - route-3
+     - global route (stopped)
+     - as route-2
+     -
+     -
+     - 317
+     - not run
+     - 588,711
+   * - route-4
+     - global route (stopped)
+     - as route-2
+     -
+     -
+     - 121
+     - not run
+     - 588,711
+   * - route-5
+     - global route (stopped)
+     - as route-2
+     -
+     -
+     - 47
+     - not run
+     - 588,711
+
+From cts-1 on, timing is per mode from the mode's own SDC with propagated
+clocks and placement parasitics, setup at slow and hold at fast, and the area
+includes the clock tree and hold buffers. The overflow of a route run is that
+of global routing when it was stopped or ended.
 
 The RTL changed between place-1, place-2 and place-3. Place-3 and place-4
 have the same netlist and differ in the band and channel heights, and place-5

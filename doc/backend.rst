@@ -1,0 +1,295 @@
+Clock trees, timing repair and routing
+======================================
+
+After global placement and the scan step the block has seven clock roots
+(``core_clk``, ``line_clk``, ``aclk`` and ``scan_clk[3:0]``) and one test
+clock mux for each shift group and functional domain that has registers in
+that group. The clock tree is built below each mux, so a group's tree is the
+same in every mode and only the clock at its root changes. The flow then
+repairs setup and hold at the slow and fast corners, routes on Metal2 to
+TopMetal1, fills the rows with plain filler cells and writes the GDS and the
+hand-off views.
+
+.. list-table:: Stages after ``make place``
+   :header-rows: 1
+
+   * - Target
+     - ORFS steps
+     - Result in ``build/flow/results/ihp-sg13g2/ipp/<variant>/``
+   * - ``make cts``
+     - resize, detailed placement, clock tree and repair
+     - ``4_cts.odb``
+   * - ``make grt``
+     - global route, repair at global-route parasitics, antennas
+     - ``5_1_grt.odb``
+   * - ``make route``
+     - detailed route, antenna repair, filler cells
+     - ``5_route.odb``
+   * - ``make final``
+     - final database, extraction, GDS
+     - ``6_final.odb``, ``6_final.gds``
+   * - ``make views``
+     - LEF abstract, Liberty at slow and fast, netlist, SPEF, SDC
+     - ``build/flow/views/<variant>/``
+   * - ``make eco``
+     - a timing ECO round on ``6_final.odb``
+     - variant ``<variant>_eco``
+
+Each target starts from the stage whose inputs changed. A stage reruns when
+its section of ``flow/config.mk`` (Clock tree, Routing or Final), its hook
+scripts or the stage before it change, and every stage keeps its database,
+so a run can be taken up again from any of them. ``make cts`` and ``make
+grt`` also report the timing of each mode (``flow``, ``func``, ``shift`` and
+``capture``) at both corners, from the mode's own SDC, in
+``reports/.../<stage>_timing_<mode>.rpt``.
+
+Clock trees
+-----------
+
+TritonCTS builds one tree for every clock net that it finds below the pins:
+the root nets from the pins to the muxes, each mux output, and each clock
+gate output. Liberty's fanout limit of 8 binds the clock nets too, so a leaf
+cluster holds at most 8 sinks (``CTS_CLUSTER_SIZE``) within 60 µm, and the
+trunks get a buffer every 100 µm (``CTS_BUF_DISTANCE``).
+
+Left to itself the builder used ``sg13g2_buf_16`` for every buffer. In run
+cts-1 that was 2,483 buffers of 45 µm² each, and detailed placement could not
+fit 42 cells of the ingress FIFO and the cell-store read registers into the
+west column (DPL-0036). The tree is now built from ``sg13g2_buf_4`` and
+``sg13g2_buf_8``, which fit everywhere and keep every clock pin's slew well
+under the sign-off limit.
+
+In run route-2 global routing did not converge, and the overflow sat on clock
+trunk nets that cross the SRAM rows. Only TopMetal1 runs north to south over
+an SRAM, and the builder's non-default rule doubles the tracks that a trunk
+takes there, so the tree is now built with ``-apply_ndr none``.
+
+.. list-table:: Tree after route-2 (base variant, slow corner)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - clock buffers
+     - about 2,500 (``sg13g2_buf_4`` and ``sg13g2_buf_8``), 68,800 µm²
+   * - mean ``core_clk`` arrival at the registers
+     - 3.34 ns at slow, 1.65 ns at fast
+   * - ``aclk`` chain per branch
+     - 19 and 20 ``sg13g2_buf_2``
+
+Note that the insertion delay is long because the gated nets of the ingress
+FIFO are spread over the north channel (see Known problems), which gives
+them trees up to 8 buffers deep.
+
+Balance of aclk
+~~~~~~~~~~~~~~~
+
+``aclk`` is ``core_clk`` divided by two and is timed with it. Its two branches
+hold about 100 registers against some 4,000 on ``core_clk``, so the builder
+made them 1.8 ns shorter at slow. In run cts-2 that cost 0.48 ns of setup on
+the scan hops from the ``core_clk`` lockup latches into ``aclk`` registers,
+and 0.59 ns of hold at fast on ``scan_out`` in ``func``. ``flow/cts_post.tcl``
+therefore puts a chain of ``sg13g2_buf_2`` between each ``aclk`` mux and its
+tree, until the mean arrival of the branch's registers is within 50 ps of the
+mean ``core_clk`` arrival at slow. The chip's 0 to 0.5 ns source latency is
+left out while the chain is sized. Because the chain is below the mux, the
+``aclk`` branches stay level with the ``core_clk`` branches of their groups
+in the test modes as well.
+
+SRAM clock advance
+~~~~~~~~~~~~~~~~~~
+
+A 512x64 SRAM gives its read data 6.42 to 6.59 ns after its clock at slow,
+which with the read register's setup and the derate leaves no room in the
+8.57 ns period unless the SRAM is clocked early. Its inputs also need 0.85 to
+1.12 ns of hold at slow. The SRAM clock pins are therefore taken off their
+branches before the tree is built (``flow/cts_pre.tcl``) and hung back on
+afterwards, each through its own ``sg13g2_buf_8``, from the net of its branch
+whose arrival gives about ``IPP_SRAM_CLOCK_ADVANCE`` (1.3 ns) ahead of the
+mean register arrival at slow. The choice is made twice. The first pass
+assumes 0.15 ns through the buffer and its wires, and the second uses the
+delay measured at the SRAM pin.
+
+Only nets driven from the channel that the SRAM's pin edge faces are
+candidates, because a clock wire across an SRAM row overflowed global routing
+in route-1. A net also costs 0.05 ns for every 200 µm from the SRAM, and a leaf
+net that already has 8 loads is left alone. The report is
+``reports/.../4_cts_sram_clock.rpt``.
+
+.. list-table:: Advance on the mean ``core_clk`` register arrival in route-2 (ns)
+   :header-rows: 1
+
+   * - SRAM
+     - Slow
+     - Fast
+   * - C0, C1
+     - 1.31, 1.30
+     - 0.60, 0.59
+   * - C2, C3
+     - 1.08, 1.08
+     - 0.46, 0.46
+   * - L0, L1
+     - 1.27, 1.27
+     - 0.58, 0.58
+   * - L2, L3
+     - 0.97, 0.97
+     - 0.40, 0.40
+   * - M
+     - 0.73
+     - 0.28
+   * - Q
+     - 0.42
+     - 0.20
+
+The SRAMs facing channel A get their 1.3 ns. Those facing channel B and the
+south band get less, because the early nets of their branches run elsewhere.
+
+Timing repair
+-------------
+
+The flow repairs one session at a time with both corners loaded (``CORNERS =
+slow fast``, each with its SRAM views). After the tree, ``flow/cts_post.tcl``
+sets ``clock_tree_built`` and reads the flow's SDC again, so that the port
+delays count from the mean register arrival of the built tree. ORFS's own
+repair after the tree is skipped (``SKIP_CTS_REPAIR_TIMING``) because it would
+run before that. Repair then uses ``repair_timing`` with a setup margin of 0
+and a hold margin of 50 ps (``HOLD_SLACK_MARGIN``), and the global-route step
+repeats it at global-route parasitics.
+
+The flow's SDC leaves ``test_mode`` and ``scan_en`` free, so repair sees the
+functional and the scan paths together. The sign-off modes are reported
+separately. In route-2, after the tree and repair, ``func`` met setup and hold
+at both corners. In ``shift`` and ``capture`` the test-mode budgets of the
+functional ports (0 ns minimum input delay on ``scan_clk0``) missed hold by
+up to 0.18 ns at slow, because the flow's SDC has no such budget and repair
+never saw those paths.
+
+.. list-table:: Worst slack after the tree, route-2 (ns)
+   :header-rows: 1
+
+   * - Mode
+     - Setup slow
+     - Setup fast
+     - Hold slow
+     - Hold fast
+   * - ``func``
+     - 0.264 (``core_clk``)
+     - 2.467
+     - 0.098
+     - 0.028
+   * - ``shift``
+     - 0.153 (``scan_clk1``)
+     - 2.804
+     - −0.184
+     - −0.125
+   * - ``capture``
+     - 0.152 (``scan_clk1``)
+     - 2.804
+     - −0.184
+     - −0.125
+
+Hold buffers took 10,010 µm², 1.7% of the standard-cell area, against the
+specification's 8%.
+
+Routing
+-------
+
+Signals route on Metal2 to TopMetal1 (``MIN_ROUTING_LAYER`` and
+``MAX_ROUTING_LAYER``), and nothing of the block is on TopMetal2. The tracks
+follow the cell grid (0.48 µm in x, 0.42 µm in y on Metal1 to Metal5), which
+the floorplan sets together with the global-route layer adjustments of 0.65 on
+Metal2, 0.5 on Metal3 and 0.15 above. Three of those are changed before global
+routing by ``flow/route_pre.tcl``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Reason
+   * - Metal3 adjustment
+     - 0.2
+     - the horizontal overflow of route-1, route-3 and route-4 was at the west
+       ends of the channels, where Metal3 is the lower horizontal layer
+   * - Metal5 adjustment
+     - 0
+     - the same overflow, about 120 in route-4, with Metal3 at 0.2
+   * - TopMetal1 adjustment
+     - 0
+     - the vertical overflow of route-2 was over the SRAM columns, where
+       TopMetal1 is the only vertical layer and its straps take a quarter of
+       the tracks
+   * - congestion iterations
+     - 60
+     - route-2 ended its 30 iterations with overflow and started over
+
+Detailed routing starts only from a global route without overflow, which
+global routing itself enforces. Antennas are repaired by diodes at global
+route (three rounds) and after detailed routing (up to three rounds, each
+followed by another detailed route). The rows are then filled with
+``sg13g2_fill_8`` down to ``sg13g2_fill_1``. The kit's decap cells are left
+out because they break M1.b when they are placed after detailed routing.
+
+Hand-off views
+--------------
+
+``make views`` writes these files into ``build/flow/views/<variant>/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``ipp.gds``
+     - the routed block with the SRAM layouts
+   * - ``ipp.lef``
+     - abstract of the routed block
+   * - ``ipp_slow.lib``, ``ipp_fast.lib``
+     - timing models in ``func``
+   * - ``ipp.v``
+     - final netlist without filler cells
+   * - ``ipp.spef``
+     - parasitics extracted by OpenRCX
+   * - ``ipp_*.sdc``, ``ipp_common.tcl``
+     - the constraints of every mode
+
+Each Liberty view is written in a session that has only its own corner
+loaded, because with both corners loaded the fast view gets the slow
+clock-to-output and hides hold misses at the chip level. The views are written
+from the ``func`` SDC without its input driving cells, since
+``write_timing_model`` would count the driving cell into every arc, and with
+the source latency of ``aclk`` set to zero, since that window belongs to the
+chip.
+
+Timing ECO
+----------
+
+``make eco`` runs ``flow/eco.tcl`` on the final database of the variant. It
+reads the flow's SDC and the final SPEF at each corner, removes the fillers,
+repairs setup and hold, legalizes only new and resized cells, rips up the
+nets whose pins changed or moved, routes them again incrementally, repairs
+antennas, fills the rows and writes ``6_1_fill.odb`` of the variant
+``<variant>_eco``. ORFS's own final report and GDS steps then run in that
+variant, so its ``6_final.odb`` and ``6_final.gds`` can stand in the sign-off
+configuration in place of the base variant's.
+
+Known problems
+--------------
+
+* Global routing has not yet converged, so the block has no detailed route,
+  GDS or views. In route-5 the last 17 to 50 of overflow were horizontal, in
+  the gcells under the TopMetal1 strap pair at x = 327.6 µm where it crosses
+  both channels, next to the west column. The grid's via stacks from
+  TopMetal1 to the Metal1 rails take tracks there, and the FIFO's nets must
+  pass them on their way east.
+
+* The ingress FIFO's storage registers are spread over the whole north
+  channel, up to the east edge (x from 49 to 1,966 µm in cts-1), instead of
+  staying in the west column. Their gated clock nets then get trees 8 buffers
+  deep, the line-domain root reaches a mux in the middle of the die, and
+  channel B holds most of the remaining routing overflow. A placement region
+  for ``u_ingress_fifo`` in the west column would cure all three.
+* The SRAMs facing channel B and the south band have 0.4 to 1.1 ns of advance
+  instead of 1.3 ns.
+* The lockup latches (``sg13g2_dllrq_1``) drive wires of up to 0.27 pF, with
+  slews of 1.5 to 1.7 ns at slow, because they stand beside the launching flop
+  rather than the capturing one.
