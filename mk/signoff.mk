@@ -1,0 +1,22 @@
+# Whole sign-off: every result rebuilt from the checkout to GDS, the signoff
+# command on both power variants, and the project's own scripts
+SIGNOFF_OUT := $(BUILD)/signoff
+FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
+
+.PHONY: signoff signoff-run signoff-scripts
+
+signoff: final views
+	$(MAKE) --no-print-directory -k signoff-run signoff-scripts
+
+signoff-run:
+	signoff run signoff/ipp.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/ipp-func
+	signoff run signoff/ipp.toml -D variant=shift --only power,ir -j $(NUM_CORES) --out $(SIGNOFF_OUT)/ipp-shift
+
+signoff-scripts:
+	$(MAKE) --no-print-directory four-state
+	$(MAKE) --no-print-directory four-state FOUR_STATE_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v
+	$(MAKE) --no-print-directory four-state FOUR_STATE_NETLIST=$(FLOW_RESULTS)/6_final.v
+	$(MAKE) --no-print-directory hold-area HOLD_AREA_DB=$(FINAL_ODB)
+	$(MAKE) --no-print-directory check-scan SCAN_DB=$(FINAL_ODB)
+	$(MAKE) --no-print-directory scan-shift
+	$(MAKE) --no-print-directory ir-maps IR_FUNC_RUN=$(SIGNOFF_OUT)/ipp-func IR_SHIFT_RUN=$(SIGNOFF_OUT)/ipp-shift
