@@ -10,17 +10,19 @@ document.
 
 Severity is serious where the block would lose or corrupt cells, lose half its
 throughput or break a sign-off target, moderate where a corner case or a
-margin fails, and minor where only a budget figure moves. Each serious finding
-names a run or check that fails without its fix. "planned:" marks a test that
-does not exist yet. The model tests under ``tests/model`` run with
-``make test-model``.
+margin fails, and minor where only a budget figure moves. The last column names
+the bench run (``test=NAME``) and, in quotes, the step within it as the bench
+prints it, or else the unit test, model or script. The model tests under
+``tests/model`` run with ``make test-model``. All eleven bench runs pass on the
+current RTL in the sign-off's function checks. What fails without the fixes of
+the serious findings is given after the tables.
 
 First round
 -----------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 32 9 30 24
+   :widths: 5 28 9 26 32
 
    * - Item
      - Failing case
@@ -35,12 +37,13 @@ First round
      - serious
      - The link entry holds the next slot and its tag, the head register holds
        the head's tag, and each multicast enqueue writes the copy's header into
-       word 0. The next request is known two cycles after a dequeue.
-     - planned: ``test=tx_rate`` with back-to-back unicast and multicast cells.
-       Its figure ``bench_tx_core_cycles_per_cell_x100`` must stay at 1800 (the
-       sign-off goal), and a missed cell time gives about 3600.
-       ``tests/model/test_fabric.py`` (``ThroughputTest``) holds the expected
-       sequence.
+       word 0. The next head is known three cycles after a dequeue.
+     - ``test=tx_rate``, whose three backlogs ("back-to-back unicast of one
+       class", "back-to-back multicast of one class, copies recycled behind the
+       first copies" and "both together, across classes") each go out at 18.00
+       core cycles per cell. A missed cell time would give about 36.
+       ``test=fabric``, "a grant in cycle 13 with two class 0 cells and a class
+       1 cell queued". ``tests/model/test_fabric.py`` (``ThroughputTest``).
    * - R2
      - A request held high until its grant showed the fabric a granted request
        for a cycle or two after the grant, and two requests in a row with one
@@ -48,8 +51,9 @@ First round
      - moderate
      - A one-cycle request in cycle 0 of each 18-cycle cell time, and a grant
        window of cycles 10 to 13.
-     - planned: ``test=fabric`` (a lone cell, then one with another tag, and
-       grants outside the window). ``tests/model/test_fabric.py``
+     - ``test=fabric``, "a lone cell, then a new cell with another tag",
+       "grants outside the window, a second grant, a grant on cycle 13" and
+       "grants with no request". ``tests/model/test_fabric.py``
        (``GrantWindowTest``, ``test_lone_cells_with_two_tags``).
    * - R3
      - Software freed the copy-list entries of connection X and reused one for
@@ -58,8 +62,10 @@ First round
      - A count of slots holding multicast cells, and the rule that old entries
        are freed only after it has read zero once. Round two case 4 splits the
        count by generation.
-     - planned: ``test=multicast_change``, checked for order and routing.
-       ``tests/model/test_multicast.py`` (``test_change_under_traffic``,
+     - ``test=multicast_change``, "X: new list of three copies, repoint, new
+       generation, then free the old list" and "Y: the same with the
+       generations the other way round", with every copy checked for order and
+       routing. ``tests/model/test_multicast.py`` (``test_change_under_traffic``,
        ``test_rewriting_an_entry_in_use_is_flagged``).
    * - R4
      - A class 3 cell to a busy port, requested until granted, held back a
@@ -68,8 +74,8 @@ First round
      - moderate
      - An ungranted request lapses, and the next cell time requests again.
        Round two case 1 sets which class.
-     - planned: ``test=fabric`` (an ungranted request, then a higher-class
-       arrival). ``tests/model/test_fabric.py`` (``test_lapse_then_higher_class``).
+     - ``test=fabric``, "an ungranted request, then a cell of a better class".
+       ``tests/model/test_fabric.py`` (``test_lapse_then_higher_class``).
    * - R5
      - MBIST started in mid-traffic left every link entry pointing at slot 0,
        so new cells overwrote queued ones. Started right after reset, it
@@ -79,9 +85,12 @@ First round
      - MBIST starts only once the datapath is quiesced, with every ``A_MEN``
        low a cycle either side of the change, and the datapath restarts as
        after a core reset.
-     - planned: ``test=mbist`` (the test started in mid-traffic and right after
-       reset, then traffic again after the table is reloaded). Without the fix
-       its scoreboard sees overwritten cells. ``tests/model/test_registers_resets.py``
+     - ``test=mbist``, with four memory tests: from ``CONTROL`` in mid-traffic,
+       from the pin as traffic stops, and from the pin and from ``CONTROL``
+       right after a core reset. After each, every loaded table entry must read
+       0 before the reload, and the run ends with all 256 slots filled and
+       sent. ``make test-control`` (``mbist_tb``) checks the quiesce and the
+       idle cycles around ``A_BIST_EN``. ``tests/model/test_registers_resets.py``
        (``MemoryTestTest``).
    * - R6
      - In shift, the MBIST flops on the chains gave ``A_BIST_EN`` and
@@ -91,9 +100,9 @@ First round
      - serious
      - Each SRAM wrapper holds ``A_MEN``, ``A_BIST_EN`` and ``A_BIST_MEN`` low
        in both test modes (how, see R13).
-     - planned: ``test=shift``, with an immediate assertion in each SRAM
-       wrapper that fails if a macro is enabled while ``test_mode`` is 1. The
-       sign-off IR drop in shift uses its activity.
+     - The gating itself, and ``make check-scan``, which fails if a flop that
+       follows ``test_mode`` is a scan flop or is not listed off the chains. No
+       simulation checks the macros in shift yet (see below).
    * - R7
      - ``line_rst_n`` fell alone with the write pointer at Gray 011111. Five
        bits fell together, and the core read entries that were never written.
@@ -101,25 +110,31 @@ First round
      - Each side of the FIFO learns of the other's reset through a flag that
        arrives at least a cycle before any pointer change, stops and clears its
        own side. Round two case 6 sets the synchronizer depths.
-     - planned: ``test=resets`` with seeds 1 and 2 (each reset in every cycle of
-       a cell). Without the fix the core sends a cell that never arrived. The
-       sign-off crossings check covers the synchronizers.
+     - ``test=resets`` with seeds 1 and 2, "line reset in each line clock of a
+       cell", "core reset in each cycle of a cell time", "cells sent during a
+       long core reset" and "all three together, at once and at random
+       offsets". ``make test-line`` (``fifo_tb``), which asserts each side's
+       reset in every cycle of a cell while each synchronizer takes a change
+       one edge late at random. The sign-off crossings check has not run yet.
    * - R8
      - A line reset after six words left the core with a half-written slot,
        and a core reset in mid-cell let the line side resume mid-cell.
      - moderate
      - The write side restarts only at a cell start, and the core abandons a
        begun cell and reuses its slot.
-     - planned: ``test=resets``, which then fills all 256 slots and checks that
-       none is missing. ``tests/model/test_registers_resets.py``
+     - ``test=resets``, "every slot back after the line resets" and "every slot
+       back in the free list", each of which fills all 256 slots with no grant
+       and then sends them. ``tests/model/test_registers_resets.py``
        (``test_line_reset_keeps_queued_cells``).
    * - R9
      - The ``aclk`` side accepted a table write, the core reset before the SRAM
        cycle, and BVALID never came.
      - moderate
      - The transfer is answered with SLVERR (read data 0).
-     - planned: ``test=resets`` (a core reset in each cycle of a write and of a
-       read) and ``test=axi``.
+     - ``test=resets``, "core reset in each cycle of a table write and of a
+       register read" and "aresetn in each cycle of a table write, a register
+       write and a read". ``test=axi``. ``make test-control`` (``axi_regs_tb``),
+       which fails on a slave that never answers SLVERR.
    * - R10
      - The chip's divider puts ``aclk`` a few hundred ps after ``core_clk``,
        which comes off the hold slack of every path between them, and the
@@ -127,23 +142,27 @@ First round
      - moderate
      - The SDC gives ``aclk`` a source latency window of 0 to 0.5 ns after
        ``core_clk``, and the integration notes state it.
-     - Sign-off timing in ``func`` at slow and fast, with the window in the
-       functional SDC.
+     - ``make test-control`` runs the register file with ``aclk`` 0 and 0.5 ns
+       after ``core_clk``. The window is in the constraints of ``func`` and of
+       the flow, and the flow's own reports of route-2 met setup and hold in
+       ``func`` at both corners. Sign-off timing has not run yet.
    * - R11
      - Quarter-width shift groups are unequal, because the west quarter holds
        about 1,500 flops and the east quarter about 500.
      - moderate
      - Groups are contiguous regions cut by cumulative register count, with
        the registers behind one clock gate kept in one group.
-     - planned: the chain and group script in CI (groups within 1%, chains
-       within 2%).
+     - ``make check-scan`` (groups within 1%, chains within 2%), which passed
+       on the latest placement with four groups of 1,254 flops.
+       ``make scan-shift`` passed on the placed and the clock-tree databases.
    * - R12
      - At 180 µm the west column reached about 58% before the tree and repair
        and 70% after, while the east one held 7%.
      - moderate
      - Column widths follow the units' areas (about 280 µm and 80 µm), with a
        utilization check for each region.
-     - planned: the floorplan script in CI, and the placement density map.
+     - ``scripts/check_floorplan.tcl`` in ``make place``, which fails on a
+       region over its utilization limit.
    * - R13
      - A case-analysis constant on ``A_MEN`` in the test modes disables the
        macros' conditional setup and hold arcs, which leaves about 1,270 SRAM
@@ -151,8 +170,9 @@ First round
      - moderate
      - The idle hold comes from a non-scan register in each wrapper that
        follows ``test_mode``.
-     - Sign-off timing (``check_setup`` and ``report_disabled_edges`` clean) in
-       shift and capture.
+     - The sign-off's early run found every endpoint constrained in shift and
+       capture on the placed design. Sign-off timing in the test modes has not
+       run yet.
    * - R14
      - At slow-corner clock slews the SRAM data and mask inputs need 1.09 to
        1.12 ns of hold, so with a 1 ns clock advance nearly every input needed a
@@ -160,22 +180,24 @@ First round
      - minor
      - The SRAM clock advance is about 1.3 ns at slow, and SRAM-input hold
        cells get their own budget (about 3% of the standard-cell area).
-     - planned: the hold-buffer area script on the final netlist, and sign-off
-       hold at fast.
+     - ``make hold-area`` on the clock-tree database of route-2 gave 1.70% of
+       the standard-cell area, 0.06% of it on SRAM inputs. It has not run on a
+       final database, and sign-off hold at fast has not run yet.
    * - R15
      - A 1.98 by 1.24 mm core gives a 1.58:1 die with margins, and the
        sign-off utilisation figure counts the macros (80%).
      - minor
      - The die is 1.6:1, and the 56% is the standard-cell area over the core
        outside the macros, measured by our own script.
-     - planned: the floorplan script in CI.
+     - ``scripts/check_floorplan.tcl`` in ``make place``. It measures 47.7% at
+       the start in place-5, a miss that stands in ``signoff/pending``.
 
 Second round
 ------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 32 9 30 24
+   :widths: 5 28 9 26 32
 
    * - Case
      - Failing case
@@ -189,10 +211,11 @@ Second round
      - serious
      - After a request for class c lapses, the next cell time searches from
        class c + 1 upwards, wrapping. After a grant the search starts at class 0.
-     - ``tests/model/test_fabric.py``
+     - ``test=fabric``, "class rotation against the class rule: a blocked class
+       0 head holds back nobody", where the bench checks every request against
+       its own class model. ``tests/model/test_fabric.py``
        (``test_blocked_class_zero_does_not_hold_back_class_one``,
-       ``test_rotation_wraps_and_skips_empty_classes``). planned: the same case
-       in ``test=fabric``.
+       ``test_rotation_wraps_and_skips_empty_classes``).
    * - 2
      - The VDD and VSS taps stood on one horizontal line a strap pitch apart.
        The chip's TopMetal2 straps run east to west, so one strap passes over
@@ -200,24 +223,26 @@ Second round
      - serious
      - The VSS taps stand on a second horizontal line, one chip TopMetal2
        strap pitch from the line of the VDD taps.
-     - Sign-off grid and IR checks, with the ten taps as the only supply pins.
-       planned: the pin-side script in CI checks both tap lines.
+     - ``scripts/check_floorplan.tcl`` in ``make place`` checks both tap lines.
+       The sign-off grid and IR checks have not run yet.
    * - 3
      - The plan had no payload descrambler, so every payload byte of the
        scrambled line cells went to the fabric still scrambled.
      - serious
      - An x^43 + 1 descrambler in ``ipp_cell_delineate``, over payload bits
        only, in PRESYNC and SYNC, ahead of the idle-cell discard.
-     - ``tests/model/test_hec_scrambler.py`` (``ScramblerTest``). planned:
-       ``test=delineation`` and ``test=rx_rate`` with scrambled stimulus.
+     - Every bench run sends scrambled payload and checks it at the slices.
+       ``make test-line`` (``delineate_tb``). ``tests/model/test_hec_scrambler.py``
+       (``ScramblerTest``).
    * - 4
      - Under steady multicast traffic the single multicast slot count of R3
        never read zero, so software could never free an old copy list.
      - moderate
      - ``CONTROL.mc_gen`` gives each new multicast cell a generation, sampled
        with its lookup read, and ``MC_COUNT`` counts per generation.
-     - ``tests/model/test_multicast.py`` (``GenerationTest``). planned:
-       ``test=multicast_change`` under continuous traffic.
+     - ``test=multicast_change``, where each old list is freed once its
+       generation reads 0 while the other generation still holds cells.
+       ``tests/model/test_multicast.py`` (``GenerationTest``).
    * - 5
      - The core reset is asserted asynchronously and can cut a table write
        inside the macro's address hold time, which leaves a damaged entry at an
@@ -225,9 +250,14 @@ Second round
      - moderate
      - After every core reset and memory test all lookup entries are cleared
        before cells or table commands are accepted.
-     - planned: ``test=resets`` (a core reset in each cycle of a table write,
-       then every entry read back) and ``test=mbist``.
-       ``tests/model/test_registers_resets.py`` (``test_core_reset``).
+     - ``make test-ingress`` (``tb_ipp_lookup``) reads all 2,048 entries as 0
+       after reset and times the clear after reset and restart.
+       ``test=resets``, "core reset in each cycle of a cell time" (no table
+       command completes within 512 cycles) and "core reset in each cycle of a
+       table write and of a register read". ``test=mbist``. ``test=axi``, "a
+       table command waits for init_done after a core reset".
+       ``tests/model/test_registers_resets.py`` (``test_core_reset``). No run
+       produces the damaged entry itself.
    * - 6
      - With pointer synchronizers one stage longer than the reset flag's, a
        flag whose first stage misses an edge that a pointer bit's first stage
@@ -236,6 +266,97 @@ Second round
      - moderate
      - The pointer synchronizers have four stages, two more than the
        two-stage reset flag.
-     - Sign-off crossings check. planned: a unit test of the ingress FIFO under
-       ``tests/`` that delays each synchronizer's first stage by one cycle at
-       random, with each reset in every cycle of a cell.
+     - ``make test-line`` (``fifo_tb``), as for R7. On the current RTL it does
+       not tell three stages from four (see below). The sign-off crossings
+       check has not run yet.
+
+Runs without the fixes
+----------------------
+
+Each serious finding's fix was taken out again, or cut down, and the runs that
+cover it were made on that copy of the RTL. The copies are not kept. A row
+marked as a mutant comes from the sign-off's mutant run, and the planted
+faults of ``make test-control-faults`` are listed in
+``tests/cases/control_faults.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Item
+     - Change
+     - Failed run and step
+     - First error
+   * - R1
+     - next head shown a cycle later (the returning read no longer passed
+       straight to ``head_valid``)
+     - ``test=fabric``, "a grant in cycle 13 with two class 0 cells and a class
+       1 cell queued"
+     - request for tag 0x17, the class rule from start class 0 gives tag 0x03
+   * - R5
+     - memory test started without waiting for an idle datapath
+     - ``test=mbist``, in its first memory test (from ``CONTROL`` in
+       mid-traffic)
+     - cell with unknown payload
+   * - R5
+     - transmitter's idle ignored by the quiesce (mutant)
+     - ``test=mbist``
+     - not kept by the mutant run
+   * - R5
+     - queue manager not restarted after the memory test
+     - ``test=mbist``
+     - cell with unknown payload, all zeros
+   * - R5
+     - free list built with 255 slots
+     - ``test=resets`` seeds 1 and 2 ("every slot back after the line
+       resets"), ``test=mbist`` and ``test=fabric``
+     - cell store capacity: counter 0x118 rose by 15, expected 14
+   * - R5
+     - ``bist_en`` raised without the enter state, or after two idle cycles
+       instead of four (planted faults)
+     - ``make test-control-faults`` (``mbist_tb``)
+     - A_BIST_MEN high next to the rise of bist_en, and bist_en rose before
+       four idle cycles
+   * - R7
+     - core side never told of a line reset (flag input tied low)
+     - ``test=resets`` seeds 1 and 2, "line reset in each line clock of a cell"
+     - cell with unknown payload (seed 1), wrong payload (seed 2)
+   * - R7
+     - write side never stopped for a core reset (mutant)
+     - ``test=resets`` seed 1
+     - not kept by the mutant run
+   * - 1
+     - start class kept at the lapsed class
+     - ``test=fabric``, "an ungranted request, then a cell of a better class"
+     - class 0 cell not sent behind an ungranted class 3 request
+   * - 3
+     - descrambler removed
+     - ``test=rx_rate`` and ``test=delineation``, at the first cell
+     - cell with unknown payload
+
+Nothing was run without R1's fix itself. The change above is the nearest we
+made, and it leaves ``test=tx_rate`` at 18.00 cycles per cell, because that
+run grants in cycle 10 and so keeps three cycles in hand. The message model of
+the queues also fails with the next head known four cycles after a dequeue
+(Model checking of the queues and the fabric protocol, section "Decisions and
+counterexamples").
+
+No run has shown R6's fault. In RTL the SRAM clock is ``core_clk``, which
+``test=shift`` stops, so ``idle_q``, the macros and the wrapper's assertion see
+no clock in shift. With the hold taken out of the 512x64 wrapper, ``test=shift``
+and ``test=mbist`` still pass, and the sign-off coverage lists the assertion as
+the only lines and branches that no run reaches. Note also that the assertion
+tests ``men & ~idle_q`` while ``idle_q`` is high, so it cannot fail as written.
+``make scan-shift`` clocks the netlist in shift, macros included, but does not
+look at the macro enables. The shift-mode power and IR sign-off, whose workload
+is ``test=shift`` on the final netlist, has not run yet. It would show any SRAM
+power in shift.
+
+Case 2 has no such run, since the tap test of the floorplan script has not been
+seen to fail on a bad layout.
+
+For case 6, ``fifo_tb`` failed on every seed with three-stage pointer
+synchronizers on the FIFO's first RTL, and passes with four. Since the FIFO's
+read side was registered, it passes with three stages on seeds 1 to 20 and
+fails with two on every one of them. The fourth stage is kept as the
+specification states, but no test now shows that it is needed.
