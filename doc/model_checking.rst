@@ -297,42 +297,93 @@ Cases for the top-level testbench
 ---------------------------------
 
 The last two cases come from the traces of the broken copies above. They pin
-down the cycles that the port registers made tight.
+down the cycles that the port registers made tight. The last column gives the
+step of ``test=fabric`` that sets each case up, as the bench prints it. The
+cycle-exact steps run on a line clock locked to the core clock, after the take
+and enqueue latencies have been measured at the ports.
 
 .. list-table::
    :header-rows: 1
+   :widths: 16 32 26 26
 
    * - Case
      - Stimulus
      - Expected
+     - Step of ``test=fabric``
    * - allocation during a dequeue
      - a first word taken from the FIFO in the cycle of a grant, so that the registered take meets the dequeue (grant in each of cycles 10 to 13 against arrivals), with two or more free slots
      - every cell sent once, every slot back in the free list at the end
+     - "a take from 8 cycles before to 9 after a grant in each cycle of the window" and "allocation during a dequeue, multicast copy order under unicast load", with the 256-slot checks at the end of the run
    * - allocation and release of the last free slot
      - 255 slots held in the queues, one cell arriving as a granted cell's slot is released, with the release in the cycle of the take and in the cycle after it
      - no drop beyond the one counted in ``CNT_NO_SLOT``, all slots back at the end
+     - "release of the last free slot from 9 cycles after its take to 8 before" and "allocation and release of the last free slot"
    * - dequeue empties a list as an arrival joins it
      - one cell queued in a class, granted as a new cell of that class is queued
      - the new cell is requested at the next cell time and sent
+     - none (see below)
    * - lapse and rotation
      - class 0 and class 1 queued, the class-0 request not granted
      - the next request is for class 1
+     - "class rotation against the class rule: a blocked class 0 head holds back nobody"
    * - grant timing
      - grants in cycles 9, 10, 13 and 14, two grants in one window, a grant with no request
      - only the grants in 10 to 13 that answer a request send a cell, and the others count in ``CNT_GRANT_IGN``
+     - "grants outside the window, a second grant, a grant on cycle 13" and "grants with no request"
    * - multicast copy order
      - a multicast connection with copies in classes 3 and 0 under unicast load in both
      - per copy, cells leave in arrival order, and copy 2 of a cell never before copy 1
+     - "allocation during a dequeue, multicast copy order under unicast load"
    * - grant in cycle 13
      - two cells of class 0 and one of class 1 queued, the first class-0 cell granted in cycle 13
      - the next request, in the following cell time, is for the second class-0 cell
+     - "a grant in cycle 13 with two class 0 cells and a class 1 cell queued"
    * - enqueue behind a dequeue
      - two cells queued in one class, the first granted in cycle g, and a new cell of that class queued in cycle g + 2 or g + 3, while the next head is unknown
      - the three cells leave in arrival order
+     - "an enqueue from 6 cycles before to 11 after a grant in cycle 13 and in cycle 10"
+
+We made copies of the RTL with one change each and ran ``test=fabric`` on them.
+It failed on every change below. The copies are not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Change
+     - Case
+     - First error
+   * - allocation read dropped when it meets a dequeue
+     - allocation during a dequeue
+     - slots missing at the 256-slot check that ends the run
+   * - release ignores the take of the last free slot
+     - allocation and release of the last free slot
+     - "last free slot: 1 cells dropped while a slot was free"
+   * - start class kept at the lapsed class
+     - lapse and rotation
+     - class 0 cell not sent, in "an ungranted request, then a cell of a better class"
+   * - grant window running to cycle 14
+     - grant timing
+     - a start of cell with no grant 4 cycles before
+   * - next head shown a cycle later
+     - grant in cycle 13
+     - request for a class 1 tag where the class rule gives class 0
+   * - enqueue to a class whose head is unknown treated as one to an empty class
+     - enqueue behind a dequeue
+     - request for tag 0x00, which no queued cell has
+
+No step sets up the third case. A copy whose queue manager misses an enqueue
+that meets an emptying dequeue of its class passed ``test=fabric``, and failed
+``test=workload``, ``test=multicast_change`` and ``test=resets`` with seed 1.
+The random traffic of those runs meets the case, but in cycles that the bench
+does not choose. The queue manager's own testbench in ``tests/egress`` meets it
+143 to 155 times per seed in ``make test-egress``.
 
 A return that waits for the recycling buffer needs the buffer full, which the
-enqueue port does not allow at the top level with 16 entries or more. It is
-tested in the transmitter's own testbench with ``rec_space`` held low.
+enqueue port does not allow at the top level with 16 entries or more. That case
+is covered only by the transmitter's own testbench in ``tests/egress``
+(``tb_ipp_fabric_tx``), which holds ``rec_space`` low in some epochs and held
+back 14 to 17 requests for a waiting return per seed in ``make test-egress``.
 
 What the models leave out
 -------------------------
