@@ -36,3 +36,11 @@ failed on the unconstrained endpoints::
 The unconnected supply check failed for real in the grid trial, on 2,724
 pins of placement buffers (see the grid trial). In each case ``make`` stopped
 with an error and wrote no stamp, so ``make place`` fails.
+
+The tap test was seen to fail on its own later, on a copy of the placed
+database of variant ``be2`` in which the first VDD tap's pin shape was moved
+100 µm east by an OpenROAD script kept in the build folder. The unchanged
+database passed with the utilization row pending, and the copy failed::
+
+   FAIL floorplan_taps: VDD tap 4 at x = 1899.28 um, expected 1799.28 um
+   [ERROR FLW-0760] Floorplan check: 1 failure(s).
