@@ -179,7 +179,7 @@ foreach mux [$block getInsts] {
     for { set i 0 } { $i < $count } { incr i } {
       set branch [$output getNet]
       set buffer [odb::dbInst_create $block $chain_master "[$mux getName]_delay_$stages"]
-      set net [odb::dbNet_create $block "[$mux getName]_delay_$stages"]
+      set net [odb::dbNet_create $block "[$mux getName]_delay_${stages}_net"]
       $output disconnect
       $output connect $net
       [$buffer findITerm A] connect $net

@@ -76,7 +76,7 @@ while { [llength $loads] > 8 } {
   for { set first 0 } { $first < [llength $ordered] } { incr first 8 } {
     set group [lrange $ordered $first [expr { $first + 7 }]]
     set index [expr { $first / 8 }]
-    set net [odb::dbNet_create $block scan_en_tree_${level}_$index]
+    set net [odb::dbNet_create $block scan_en_tree_${level}_${index}_net]
     set buffer [odb::dbInst_create $block $buffer_master scan_en_tree_${level}_$index]
     set sum_x 0
     set sum_y 0
