@@ -314,6 +314,21 @@ At the slow corner with placement parasitics, shift and capture had no setup or
 hold violation, and the lockup latch hops held by 20 ns or more. In ``func`` the
 two ``core_clk`` to ``aclk`` hops missed setup by up to 1.7 ns, and two
 ``scan_out`` ports missed hold by up to 1.4 ns, both because the ``aclk`` tree
-arrived about 2 ns ahead of the ``core_clk`` tree. Timing after repair, the
-routed layout and a shift simulation through the chains were not part of these
-runs.
+arrived about 2 ns ahead of the ``core_clk`` tree. Timing after repair and the
+routed layout were not part of these runs.
+
+Shift simulation
+----------------
+
+``make scan-shift`` writes the netlist of a database, shifts a 0011 pattern
+with a marker per chain through all eight chains in Icarus with the four
+staggered scan clocks, and checks that each chain returns its input after
+exactly the number of flops that the description gives, with no unknown, and
+that the lengths lie within 2%. Lockup latches add no shift cycle. On the
+placed database of the base variant (5,073 scan flops) and on the clock-tree
+databases of the variants base and be2, every chain shifted its described
+length (634 or 635 flops, a spread of 0.16%). The kit's flop and latch models
+get 100 ps of delay in a copy of the models, because without it the chains
+measured up to 17 cycles short behind the clock tree. This is a zero-delay
+check of connection and order, and leaves hold and lockup timing to static
+timing.
