@@ -64,21 +64,22 @@ trunk nets that cross the SRAM rows. Only TopMetal1 runs north to south over
 an SRAM, and the builder's non-default rule doubles the tracks that a trunk
 takes there, so the tree is now built with ``-apply_ndr none``.
 
-.. list-table:: Tree after route-2 (base variant, slow corner)
+.. list-table:: Tree after route-7 (base variant)
    :header-rows: 1
 
    * - Item
      - Value
-   * - clock buffers
-     - about 2,500 (``sg13g2_buf_4`` and ``sg13g2_buf_8``), 68,800 µm²
+   * - clock buffers made by the builder
+     - 2,068 (``sg13g2_buf_4`` and ``sg13g2_buf_8``)
+   * - clock tree area with the ``aclk`` chains and SRAM taps
+     - 56,216 µm²
    * - mean ``core_clk`` arrival at the registers
-     - 3.34 ns at slow, 1.65 ns at fast
-   * - ``aclk`` chain per branch
-     - 19 and 20 ``sg13g2_buf_2``
+     - 3.31 ns at slow, 1.60 ns at fast
 
-Note that the insertion delay is long because the gated nets of the ingress
-FIFO are spread over the north channel (see Known problems), which gives
-them trees up to 8 buffers deep.
+With the ingress FIFO fenced into the west column (see the floorplan
+document), a FIFO entry's gated clock net has an average sink wire of 356 µm
+and a tree 4 buffers deep. In cts-1, with the entries spread over channel B,
+the same net had 1,303 µm and 8 buffers.
 
 Balance of aclk
 ~~~~~~~~~~~~~~~
@@ -115,30 +116,30 @@ in route-1. A net also costs 0.05 ns for every 200 µm from the SRAM, and a leaf
 net that already has 8 loads is left alone. The report is
 ``reports/.../4_cts_sram_clock.rpt``.
 
-.. list-table:: Advance on the mean ``core_clk`` register arrival in route-2 (ns)
+.. list-table:: Advance on the mean ``core_clk`` register arrival in route-7 (ns)
    :header-rows: 1
 
    * - SRAM
      - Slow
      - Fast
    * - C0, C1
-     - 1.31, 1.30
-     - 0.60, 0.59
+     - 1.32, 1.32
+     - 0.60, 0.60
    * - C2, C3
-     - 1.08, 1.08
-     - 0.46, 0.46
+     - 0.84, 0.84
+     - 0.36, 0.36
    * - L0, L1
-     - 1.27, 1.27
-     - 0.58, 0.58
+     - 1.29, 1.29
+     - 0.60, 0.60
    * - L2, L3
-     - 0.97, 0.97
-     - 0.40, 0.40
+     - 0.83, 0.83
+     - 0.36, 0.36
    * - M
-     - 0.73
-     - 0.28
+     - 0.72
+     - 0.32
    * - Q
-     - 0.42
-     - 0.20
+     - 0.63
+     - 0.27
 
 The SRAMs facing channel A get their 1.3 ns. Those facing channel B and the
 south band get less, because the early nets of their branches run elsewhere.
@@ -157,13 +158,11 @@ repeats it at global-route parasitics.
 
 The flow's SDC leaves ``test_mode`` and ``scan_en`` free, so repair sees the
 functional and the scan paths together. The sign-off modes are reported
-separately. In route-2, after the tree and repair, ``func`` met setup and hold
-at both corners. In ``shift`` and ``capture`` the test-mode budgets of the
-functional ports (0 ns minimum input delay on ``scan_clk0``) missed hold by
-up to 0.18 ns at slow, because the flow's SDC has no such budget and repair
-never saw those paths.
+separately. In route-7, after the tree and repair, every mode met hold at
+both corners, and setup missed only on one MBIST path in ``func``
+(``u_mbist.bist_expect_q`` to ``u_lookup.u_way2.error_q``, 11 cells).
 
-.. list-table:: Worst slack after the tree, route-2 (ns)
+.. list-table:: Worst slack after the tree, route-7 (ns)
    :header-rows: 1
 
    * - Mode
@@ -172,23 +171,32 @@ never saw those paths.
      - Hold slow
      - Hold fast
    * - ``func``
-     - 0.264 (``core_clk``)
-     - 2.467
-     - 0.098
-     - 0.028
+     - −0.109 (``core_clk``)
+     - 2.660
+     - 0.057
+     - 0.051
    * - ``shift``
-     - 0.153 (``scan_clk1``)
-     - 2.804
-     - −0.184
-     - −0.125
+     - 0.804 (``scan_clk2``)
+     - 2.488
+     - 0.057
+     - 0.051
    * - ``capture``
-     - 0.152 (``scan_clk1``)
-     - 2.804
-     - −0.184
-     - −0.125
+     - 0.804 (``scan_clk2``)
+     - 2.488
+     - 0.057
+     - 0.051
 
-Hold buffers took 10,010 µm², 1.7% of the standard-cell area, against the
+Hold buffers took 10,761 µm², 1.9% of the standard-cell area, against the
 specification's 8%.
+
+The global-route step's repair closed the MBIST path (``func`` setup +0.168 ns
+at slow) and ended its hold repair at +0.011 ns. Our report of the same
+database, with parasitics from the written route guides, shows hold misses of
+up to −0.652 ns at slow on the SRAMs' BIST inputs (``u_mbist.bist_data_q`` to
+``u_lookup.u_way0.u_macro/A_BIST_DIN[48]``), where placement parasitics give
++0.83 ns for the same path. The two estimates differ by 1.5 ns on its two
+fanout buffers, so we take the hold figures from the extracted parasitics of
+the final database.
 
 Routing
 -------
@@ -221,6 +229,12 @@ routing by ``flow/route_pre.tcl``:
    * - congestion iterations
      - 60
      - route-2 ended its 30 iterations with overflow and started over
+
+With the west column fenced and the rail via stacks taken out of the channel
+ends (see the floorplan document), global routing of route-7 had 18 of
+overflow after five iterations, in the spine beside channel A, and none after
+six. Its final usage was 60% on Metal2, 44% on Metal3, 28% on Metal4, 15% on
+Metal5 and 23% on TopMetal1, for 3,283,430 µm of wire.
 
 Detailed routing starts only from a global route without overflow, which
 global routing itself enforces. Antennas are repaired by diodes at global
@@ -275,20 +289,16 @@ configuration in place of the base variant's.
 Known problems
 --------------
 
-* Global routing has not yet converged, so the block has no detailed route,
-  GDS or views. In route-5 the last 17 to 50 of overflow were horizontal, in
-  the gcells under the TopMetal1 strap pair at x = 327.6 µm where it crosses
-  both channels, next to the west column. The grid's via stacks from
-  TopMetal1 to the Metal1 rails take tracks there, and the FIFO's nets must
-  pass them on their way east.
-
-* The ingress FIFO's storage registers are spread over the whole north
-  channel, up to the east edge (x from 49 to 1,966 µm in cts-1), instead of
-  staying in the west column. Their gated clock nets then get trees 8 buffers
-  deep, the line-domain root reaches a mux in the middle of the die, and
-  channel B holds most of the remaining routing overflow. A placement region
-  for ``u_ingress_fifo`` in the west column would cure all three.
-* The SRAMs facing channel B and the south band have 0.4 to 1.1 ns of advance
+* Detailed routing of route-7 began with 22,240 violations and lost about
+  300 an iteration after the third. Most are shorts on Metal4 and Metal5
+  over the SRAMs of rows 3 and 4, half of them against the SRAMs' own
+  ``VDD!`` and ``VSS!`` pins. The SRAM abstract blocks Metal4 only in strips,
+  so global routing counts most of Metal4 over an SRAM as free.
+* Global placement runs without its timing and routability passes and
+  without its conjugate-gradient start, because with the west column fenced
+  the rest of the core diverged whenever they were on. Timing is repaired
+  after the tree.
+* The SRAMs facing channel B and the south band have 0.6 to 0.8 ns of advance
   instead of 1.3 ns.
 * The lockup latches (``sg13g2_dllrq_1``) drive wires of up to 0.27 pF, with
   slews of 1.5 to 1.7 ns at slow, because they stand beside the launching flop

@@ -72,11 +72,11 @@ the height. The core is then rounded up to whole rows (3.78 µm) and sites
 (0.48 µm), and the die width to a multiple of 0.15 µm, so that the TopMetal1
 strap pitch of W/30 falls on the 5 nm manufacturing grid.
 
-In the run place-4 (``RECYCLE_DEPTH`` of 64, 18,129 cells) the cells with
-scan came to 461,375 µm², for which 56% asks a core of 2,202,932 µm², a die of
-about 1,904 by 1,190 µm. The side columns then need 205.5 and 80 µm, the width
-bound gives a core of 1,945.4 µm, and the die is 1,965.60 by 1,229.76 µm
-(core 1,945.44 by 1,209.60 µm). Its utilization at the start is 47.7%. Note
+In the run place-6 (18,583 cells after synthesis) the cells with scan came
+to 475,937 µm², for which 56% asks a core of 2,228,936 µm², a die of about
+1,915 by 1,197 µm. The side columns then need 248.8 and 80 µm, the width
+bound gives a core of 1,987.8 µm, and the die is 2,016.00 by 1,260.00 µm
+(core 1,995.84 by 1,239.84 µm). Its utilization at the start is 43.7%. Note
 that the 56% target is missed by the RTL's size. At half the estimated cell
 count, the core for 56% would be 1,883.5 by 1,169.7 µm. That leaves 205 µm
 of height for the band and both channels (about 75, 65 and 65 µm) and, next
@@ -140,17 +140,19 @@ in the plan's ratio of 100 to 85 to 85, except that a channel gets at least
 80 µm and the band takes the rest. A channel holds the read registers of four
 SRAMs (256 flops) and the way compare, and it must also take the 348 signal
 pins of each of the two SRAMs that face it in each column, so 80 µm is the
-least that we allow. In the run place-4 the height left was 1,209.60 −
-956.70 − 7.56 = 245.34 µm, which gives channels of 80 µm and a band of
-85.3 µm.
+least that we allow. In the run place-6 the height left was 1,239.84 −
+956.70 − 7.56 = 275.58 µm, which gives channels of 86.8 µm and a band of
+102.1 µm.
 
 Each side column is as wide as its units need at 56% over the full core
 height. Flat synthesis keeps only the names of registers, clock gates and
 SRAMs, so ``flow/outline.tcl`` charges each gate to the unit of the first named
-register or SRAM that it feeds. The west column holds link receive,
+register or SRAM that it feeds. A tie cell is charged to the unit of its
+load, because the floorplan step gives every load a tie of its own and
+placement puts it beside the load. The west column holds link receive,
 delineation and the ingress FIFO, and the east column the transmit stage.
 
-.. list-table:: Column widths in the run place-4
+.. list-table:: Column widths in the run place-6
    :header-rows: 1
 
    * - Column
@@ -159,16 +161,36 @@ delineation and the ingress FIFO, and the east column the transmit stage.
      - Width (µm)
    * - west
      - ``u_lane_rx``, ``u_delineate``, ``u_ingress_fifo``
-     - 139,228
-     - 205.5
+     - 172,776
+     - 248.8
    * - east
      - ``u_fabric_tx``
-     - 16,411
+     - 18,409
      - 80.0
    * - spine
      - routes between the channels
      -
-     - 50.9
+     - 58.0
+
+The west column's units are fenced into it for global placement. Left free,
+the placer spread the FIFO's storage registers over channel B up to the east
+edge, and their clock and data nets then crowded the channel mouths. The
+gates that ``flow/outline.tcl`` charges to the three units are tagged there,
+and ``flow/macros.tcl`` puts them, every cell named after one of the units and
+the tie cells of their loads into a group with a region over the column. Scan
+replacement makes new flops, which keep the name but lose the tag, hence the
+second rule. A strip of 10 µm along the west edge stays outside the region for
+the port buffers, which are made later and belong to no group. OpenROAD's
+global placer treats the region as a fence both ways, so no other cell is
+placed in the column, and the column must hold its units at no more than
+the floorplan check's 60%. In place-6 it held 179,680 µm² of cells in
+319,793 µm², or 56.2%.
+
+The fence is removed at the start of the scan step, after global placement.
+Detailed placement would otherwise push every later clock and repair buffer
+out of the column. Global placement runs without its timing and routability
+passes and without its conjugate-gradient start (``flow/config.mk``), because
+with the fence the rest of the core diverged in every trial that had them.
 
 The east column would need only 24 µm. It is kept at 80 µm so that it holds a
 pair of TopMetal1 straps to feed its rails, since pdngen leaves a narrower
@@ -226,7 +248,7 @@ Power grid
    * - TopMetal1
      - north-south, VDD and VSS side by side
      - 4.0
-     - W/30 (65.52 in place-4)
+     - W/30 (67.20 in place-6)
      - Metal1, Metal5
 
 The SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins run north to south on
@@ -235,6 +257,20 @@ only 38.8 µm into the SRAM from its pin edge, so the Metal5 pitch of eight rows
 (30.24 µm) puts at least one VDD strap over it in every orientation. The Metal5
 straps lie halfway between two rails, because pdngen needs a Metal1 to Metal5
 connect to accept the channels and must not make vias along the rails.
+
+Each rail is joined to every TopMetal1 strap of its net by a via stack, and
+each stack takes horizontal tracks on Metal3 and Metal5 in its row. Where a
+channel meets a side column, those tracks are needed by the nets that turn
+into the channel, and the last global-route overflow of route-5 and route-6
+sat exactly there. ``flow/taps.tcl`` therefore removes the stacks of every
+strap pair that lies within 150 µm of either end of a channel, the ends being
+the SRAM halo edges, and checks the grid again. In route-7 that took out 165
+stacks on three pairs at the west end of each channel (x = 268.8 to 403.2 µm)
+and two at the east end (x = 1,814.4 and 1,881.6 µm). A channel rail there
+is fed from the pairs on either side, at most 268.8 µm apart instead of
+67.2 µm. With the rail's 0.307 Ω/µm and 1 µA per µm of rail, which is about
+twice the block's mean, the drop in the middle of that span is
+0.307 × 10⁻⁶ × 268.8² / 8 = 2.8 mV, or 0.23% of 1.2 V.
 
 Supply taps
 -----------
@@ -263,29 +299,29 @@ other net, as 37.8 µm, for these reasons:
   fed far off centre.
 * It is ten cell rows, so both lines keep the same place relative to the rails.
 
-.. list-table:: Tap positions in the run place-4 (µm from the die origin)
+.. list-table:: Tap positions in the run place-6 (µm from the die origin)
    :header-rows: 1
 
    * - Tap
      - VDD x
      - VSS x
    * - 0
-     - 196.56
-     - 202.56
+     - 201.60
+     - 207.60
    * - 1
-     - 589.68
-     - 595.68
+     - 604.80
+     - 610.80
    * - 2
-     - 982.80
-     - 988.80
+     - 1,008.00
+     - 1,014.00
    * - 3
-     - 1,375.92
-     - 1,381.92
+     - 1,411.20
+     - 1,417.20
    * - 4
-     - 1,769.04
-     - 1,775.04
+     - 1,814.40
+     - 1,820.40
 
-The VDD taps are at y = 614.88 µm and the VSS taps at y = 652.68 µm. The floorplan
+The VDD taps are at y = 630.00 µm and the VSS taps at y = 667.80 µm. The floorplan
 step writes the same points as ``ipp_power_sources.toml`` next to its results,
 as a ``[power]`` fragment for the sign-off configuration. The coordinates move
 with the outline until RTL freeze.

@@ -70,6 +70,16 @@ export IPP_CHIP_STRAP_PITCH = 37.8
 # Placement
 export PRE_IO_PLACEMENT_TCL = $(IPP_FLOW)/pins.tcl
 export PLACE_DENSITY = 0.56
+# With the west column fenced, the routability and timing passes of global
+# placement lost their way in the rest of the core (overflow stuck at 0.45,
+# wire length up sevenfold), while the plain placement before the pins
+# converged. Both passes are off, and timing is repaired after the tree.
+export GPL_ROUTABILITY_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 0
+# The placer's conjugate-gradient start let the fenced column converge before
+# the rest of the core, which then diverged in every trial. Without it, both
+# converged.
+export GLOBAL_PLACEMENT_ARGS = -skip_initial_place
 export POST_GLOBAL_PLACE_TCL = $(IPP_FLOW)/scan_insert_hook.tcl
 export SKIP_REPORT_METRICS = 1
 

@@ -84,3 +84,42 @@ foreach slot $slots {
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
 }
+
+# West column fence
+# Global placement spread the ingress FIFO's entries over channel B up to the
+# east edge (runs cts-1 to route-5), so the west column's units and their tie
+# cells are held in the column until global placement ends. A 10 um strip
+# along the west edge is left out for the port buffers, which are made later
+# and belong to no group.
+set pin_strip 10.0
+set fence [odb::dbRegion_create $block west_column]
+$fence setRegionType INCLUSIVE
+odb::dbBox_create $fence [expr { round(($core_lx + $pin_strip) * $dbu) }] [$core yMin] \
+  [expr { round(($core_lx + $west_width) * $dbu) }] [$core yMax]
+set members [odb::dbGroup_create $fence west_column]
+
+# Scan replacement makes new flops, which lost the tag but kept their names.
+foreach inst [$block getInsts] {
+  if { [odb::dbIntProperty_find $inst ipp_west] ne "NULL"
+       || [regexp {^(u_lane_rx|u_delineate|u_ingress_fifo)\.} [$inst getName]] } {
+    $members addInst $inst
+  }
+}
+foreach inst [$block getInsts] {
+  if { ![string match sg13g2_tie* [[$inst getMaster] getName]] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { ![$iterm isOutputSignal] || $net eq "NULL" } {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if { [[$load getInst] getGroup] eq $members } {
+        $members addInst $inst
+        break
+      }
+    }
+  }
+}
+puts "IPP west column fence: [llength [$members getInsts]] cells"

@@ -55,6 +55,15 @@ while { [llength $queue] > 0 } {
   set queue $next
 }
 
+# West column members
+# They are tagged here, while the gates still have their units, and the
+# macro step fences them into the west column for global placement.
+dict for {name unit} $owner {
+  if { $unit in {u_lane_rx u_delineate u_ingress_fifo} } {
+    odb::dbIntProperty_create [$block findInst $name] ipp_west 1
+  }
+}
+
 set macro_area 0.0
 set total_area 0.0
 array set unit_area {}
@@ -66,22 +75,30 @@ foreach inst [$block getInsts] {
   }
   set area [cell_area $db $master $dbu]
 
-  # The floorplan step gives each tie load a tie cell of its own.
+  # The floorplan step gives each tie load a tie cell of its own, and that
+  # cell is charged to the load's unit, since it is placed beside the load.
+  set charges [list $inst $area]
   if { [string match sg13g2_tie* [$master getName]] } {
-    set loads 1
+    set charges {}
     foreach iterm [$inst getITerms] {
       if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
-        set loads [expr { [llength [[$iterm getNet] getITerms]] - 1 }]
+        foreach load [[$iterm getNet] getITerms] {
+          if { [$load isInputSignal] } {
+            lappend charges [$load getInst] $area
+          }
+        }
       }
     }
-    set area [expr { $area * max(1, $loads) }]
   }
-  set total_area [expr { $total_area + $area }]
-  set unit [expr { [dict exists $owner [$inst getName]] ? [dict get $owner [$inst getName]] : "top" }]
-  if { ![info exists unit_area($unit)] } {
-    set unit_area($unit) 0.0
+  foreach {charged area} $charges {
+    set total_area [expr { $total_area + $area }]
+    set name [$charged getName]
+    set unit [expr { [dict exists $owner $name] ? [dict get $owner $name] : "top" }]
+    if { ![info exists unit_area($unit)] } {
+      set unit_area($unit) 0.0
+    }
+    set unit_area($unit) [expr { $unit_area($unit) + $area }]
   }
-  set unit_area($unit) [expr { $unit_area($unit) + $area }]
 }
 foreach unit {u_lane_rx u_delineate u_ingress_fifo u_fabric_tx} {
   if { ![info exists unit_area($unit)] } {

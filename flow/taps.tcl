@@ -26,6 +26,56 @@ proc strap_at { block net_name layer x } {
   return [lrange $best 1 2]
 }
 
+# Channel mouths
+# Global-route overflow in route-5 and route-6 sat in the gcells of the rail
+# via stacks under the TopMetal1 straps where the channels meet the side
+# columns, because every stack takes horizontal tracks on Metal3 and Metal5 in
+# its row. Within 150 um of either end of each channel the rails keep their
+# Metal1 but lose those stacks, and are fed from the strap pairs further on.
+# A stack is counted with the pair whose VDD strap, on a multiple of W/30,
+# lies just west of it (the VSS strap is 6 um east of its VDD strap), so both
+# nets of a pair go together.
+set halo [expr { round([lindex $::env(MACRO_PLACE_HALO) 0] * $dbu) }]
+set mouth_length [expr { round(150.0 * $dbu) }]
+set pair_pitch [expr { [$die dx] / 30.0 }]
+set mouths {}
+foreach {west_south west_north east_south east_north} {
+  u_lookup.u_way0.u_macro u_lookup.u_way1.u_macro u_cell_store.u_bank0.u_macro u_cell_store.u_bank1.u_macro
+  u_lookup.u_way2.u_macro u_lookup.u_way3.u_macro u_cell_store.u_bank2.u_macro u_cell_store.u_bank3.u_macro
+} {
+  set south [[$block findInst $west_south] getBBox]
+  set north [[$block findInst $west_north] getBBox]
+  set west_end [expr { [$south xMin] - $halo }]
+  set east_end [expr { [[[$block findInst $east_south] getBBox] xMax] + $halo }]
+  lappend mouths [list $west_end [$south yMax] [expr { $west_end + $mouth_length }] [$north yMin]]
+  lappend mouths [list [expr { $east_end - $mouth_length }] [$south yMax] $east_end [$north yMin]]
+}
+set removed 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      # A rail stack's vias and landing pads are at most 1.26 um tall, the
+      # Metal5 straps and their vias 2.2 um.
+      if { [$box getDY] > round(1.5 * $dbu)
+           || (![$box isVia] && [[$box getTechLayer] getName] eq "Metal1") } {
+        continue
+      }
+      set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+      set pair_x [expr { floor(($x + 3.0 * $dbu) / $pair_pitch) * $pair_pitch }]
+      foreach mouth $mouths {
+        lassign $mouth lx ly ux uy
+        if { $pair_x > $lx && $pair_x < $ux && $y > $ly && $y < $uy } {
+          odb::dbSBox_destroy $box
+          incr removed
+          break
+        }
+      }
+    }
+  }
+}
+puts "IPP channel mouths: $removed rail via shapes removed"
+
 # Taps
 # The ten taps are the block's only supply pins. The VDD taps sit on the
 # centre line and the VSS taps one chip TopMetal2 strap pitch north of it. Each

@@ -3,7 +3,7 @@ Runs
 
 Each run that decided something has a record of its own:
 ``grid_trial.rst``, ``recycle_depth.rst``, ``placement.rst``,
-``checks.rst``, ``clock_tree.rst`` and ``routing.rst``. Timing is at the slow corner with 5% OCV and the flow's SDC,
+``checks.rst``, ``clock_tree.rst``, ``routing.rst`` and ``route_7.rst``. Timing is at the slow corner with 5% OCV and the flow's SDC,
 before any clock tree. Hold is at the fast corner with ideal clocks and no
 hold repair. Overflow is the global placer's final density overflow, since no
 run has reached global routing. Area is the standard-cell area without the
@@ -157,6 +157,30 @@ SRAMs.
      - 47
      - not run
      - 588,711
+   * - place-6
+     - global placement
+     - not judged
+     -
+     -
+     - 0.233
+     - not run
+     - 487,374
+   * - route-6
+     - global route (stopped)
+     - −0.109 (``core_clk``, ``func``)
+     - −0.13 (``core_clk``, ``func``)
+     - 0.051 (``func``)
+     - 28
+     - not run
+     - 581,352
+   * - route-7
+     - global route
+     - 0.168 (``core_clk``, ``func``)
+     - 0
+     - −0.321 (``func``), −0.200 (``shift``)
+     - 0
+     - not run
+     - 585,525
 
 From cts-1 on, timing is per mode from the mode's own SDC with propagated
 clocks and placement parasitics, setup at slow and hold at fast, and the area
