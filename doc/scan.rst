@@ -262,7 +262,12 @@ the routed database). It fails when any of these does not hold:
   pin on its group's test clock mux;
 * a lockup latch, clocked by the launching tree, wherever a chain changes tree;
 * no chain ending on a synchronizer stage other than the last, found by name
-  and by a D input from another clock domain, nor in ``line_clk``.
+  and by a D input from another clock domain.
+
+A chain may end in ``line_clk``. Since the west column is fenced for global
+placement, group 0 holds only ``line_clk`` flops, so both its chains end
+there. In ``func`` their ``scan_out`` paths are bounded by the ``line_clk`` to
+``core_clk`` maximum delay, as every other crossing is.
 
 Results
 -------
