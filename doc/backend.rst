@@ -191,12 +191,12 @@ specification's 8%.
 
 The global-route step's repair closed the MBIST path (``func`` setup +0.168 ns
 at slow) and ended its hold repair at +0.011 ns. Our report of the same
-database, with parasitics from the written route guides, shows hold misses of
-up to −0.652 ns at slow on the SRAMs' BIST inputs (``u_mbist.bist_data_q`` to
-``u_lookup.u_way0.u_macro/A_BIST_DIN[48]``), where placement parasitics give
-+0.83 ns for the same path. The two estimates differ by 1.5 ns on its two
-fanout buffers, so we take the hold figures from the extracted parasitics of
-the final database.
+database shows hold misses of up to −0.652 ns at slow on the SRAMs' BIST
+inputs (``u_mbist.bist_data_q`` to ``u_lookup.u_way0.u_macro/A_BIST_DIN[48]``),
+where placement parasitics give +0.83 ns for the same path. The report reads
+the route guides, but OpenROAD estimates no parasitics from them (GRT-0008),
+so its figures after global routing leave the signal wires out. We take hold
+from the extracted parasitics of the final database instead.
 
 Routing
 -------
@@ -205,8 +205,9 @@ Signals route on Metal2 to TopMetal1 (``MIN_ROUTING_LAYER`` and
 ``MAX_ROUTING_LAYER``), and nothing of the block is on TopMetal2. The tracks
 follow the cell grid (0.48 µm in x, 0.42 µm in y on Metal1 to Metal5), which
 the floorplan sets together with the global-route layer adjustments of 0.65 on
-Metal2, 0.5 on Metal3 and 0.15 above. Three of those are changed before global
-routing by ``flow/route_pre.tcl``:
+Metal2, 0.5 on Metal3 and 0.15 above. Before global routing,
+``flow/route_pre.tcl`` changes three of those and puts a routing obstruction
+on Metal4 over each SRAM:
 
 .. list-table::
    :header-rows: 1
@@ -229,6 +230,11 @@ routing by ``flow/route_pre.tcl``:
    * - congestion iterations
      - 60
      - route-2 ended its 30 iterations with overflow and started over
+   * - Metal4 over the SRAMs
+     - obstruction
+     - detailed routing of route-7 left over a thousand shorts there against
+       the SRAMs' own Metal4 supply pins, which the SRAM abstract leaves
+       between its Metal4 blockage strips
 
 With the west column fenced and the rail via stacks taken out of the channel
 ends (see the floorplan document), global routing of route-7 had 18 of
@@ -289,11 +295,16 @@ configuration in place of the base variant's.
 Known problems
 --------------
 
-* Detailed routing of route-7 began with 22,240 violations and lost about
-  300 an iteration after the third. Most are shorts on Metal4 and Metal5
-  over the SRAMs of rows 3 and 4, half of them against the SRAMs' own
-  ``VDD!`` and ``VSS!`` pins. The SRAM abstract blocks Metal4 only in strips,
-  so global routing counts most of Metal4 over an SRAM as free.
+* The block has no clean detailed route yet, and so no GDS or views from this
+  RTL. Detailed routing of route-7 began with 22,240 violations and still had
+  1,898 after eleven iterations, mostly shorts on Metal4 and Metal5 over the
+  SRAMs of rows 3 and 4, about 60% of them against the SRAMs' own supply
+  pins. Route-9 keeps the detailed router off Metal4 over the SRAMs, and its
+  outcome is recorded in the routing runs.
+* ``flow/route_report.tcl`` gets no parasitics from the route guides after
+  global routing (GRT-0008), so the ``5_1_grt`` timing reports leave the
+  signal wires out. It must run global routing again in its own session, or
+  the step must report before it writes its database.
 * Global placement runs without its timing and routability passes and
   without its conjugate-gradient start, because with the west column fenced
   the rest of the core diverged whenever they were on. Timing is repaired

@@ -14,3 +14,18 @@ set_global_routing_layer_adjustment Metal5 0.0
 # TopMetal1 is the only vertical layer left and its straps already take a
 # quarter of the tracks.
 set_global_routing_layer_adjustment TopMetal1 0.0
+
+# Detailed routing of route-7 left over a thousand shorts on Metal4 over the
+# SRAMs, against their own supply pins, because the SRAM abstract blocks
+# Metal4 only in strips between those pins. A routing obstruction on Metal4
+# over each SRAM keeps the detailed router off it. Global routing already
+# kept off, and gave the same result with the obstruction (route-9).
+set block [ord::get_db_block]
+set metal4 [[ord::get_db_tech] findLayer Metal4]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] ne "BLOCK" } {
+    continue
+  }
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}

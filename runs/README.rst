@@ -174,12 +174,20 @@ SRAMs.
      - not run
      - 581,352
    * - route-7
-     - global route
+     - detailed route (stopped)
      - 0.168 (``core_clk``, ``func``)
      - 0
-     - −0.321 (``func``), −0.200 (``shift``)
+     - not judged (no wire parasitics)
      - 0
-     - not run
+     - 1,898 (iteration 11)
+     - 585,525
+   * - route-8, route-9
+     - global route, as route-7
+     - as route-7
+     -
+     -
+     - 0
+     -
      - 585,525
 
 From cts-1 on, timing is per mode from the mode's own SDC with propagated

@@ -1,5 +1,5 @@
-West column fence and channel ends
-==================================
+West column fence, channel ends and Metal4 over the SRAMs
+=========================================================
 
 These runs start from synthesis of the RTL with the reset through the clock
 gates and the core copy of the AXI command (18,583 cells). They take up the
@@ -151,8 +151,75 @@ Timing after the global-route repair, from our report with guide parasitics
 
 The hold misses sit on the SRAMs' BIST and data inputs, which the step's own
 repair had closed at +0.011 ns. With placement parasitics the worst of them
-has +0.83 ns. Detailed routing was started on this database, and hold is
-judged on the extracted parasitics below.
+has +0.83 ns. The report reads the route guides, and OpenROAD estimates no
+parasitics from them::
+
+   [WARNING GRT-0008] The read_guides command does not allow parasitics estimation from the guides file
+
+so these figures leave the signal wires out and do not judge the run. Setup
+at slow met in every mode, and detailed routing was started on this
+database.
+
+Detailed routing of route-7
+---------------------------
+
+Detailed routing ran for 40 minutes on 7 threads and was stopped in its
+twelfth iteration. The violations fell quickly at first and then by about
+300, and later 150, an iteration, while each iteration took longer (8.5
+minutes for the eleventh)::
+
+   [INFO DRT-0199]   Number of violations = 1898.
+   Viol/Layer      Metal4   Via4 Metal5 To..a1 To..l1
+   Metal Spacing      175      0     11      0      9
+   Short             1201      0    490      2      9
+
+.. list-table:: Violations after each iteration
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 5
+     - 7
+     - 9
+     - 10
+     - 11
+   * - Violations
+     - 22,240
+     - 9,523
+     - 9,046
+     - 4,797
+     - 3,615
+     - 3,030
+     - 2,447
+     - 2,039
+     - 1,898
+
+In the report after iteration 10, 1,260 of the 2,039 violations were shorts
+against ``VDD`` or ``VSS``, and nearly all lay over the SRAMs of rows 3 and 4,
+most within 100 µm of the pin edge of row 3::
+
+   violation type: Short
+           srcs: net:VSS net:clknet_3_6_0_u_lookup.header_clk
+           bbox = (1400.0600, 888.5750) - (1400.2600, 891.8050) on Layer Metal4
+
+The SRAM abstract blocks Metal4 only in strips between its own Metal4 supply
+pins, and the grid joins those pins to the Metal5 straps, so the detailed
+router found room on Metal4 over an SRAM that it could not use cleanly.
+
+Runs route-8 and route-9: Metal4 over the SRAMs
+-----------------------------------------------
+
+Route-8 gave global routing a region adjustment of 1.0 on Metal4 over each
+SRAM, and route-9 a routing obstruction on Metal4 over each SRAM instead. Both
+global routes came out identical to route-7, with the same overflow of 18
+after five iterations, none after six, and the same 3,283,430 µm of wire.
+Global routing therefore already kept Metal4 over the SRAMs free, and the
+shorts come from the detailed router alone, which the obstruction of route-9
+keeps off that Metal4. The region adjustment was dropped, and route-9's
+detailed routing was started at 13:56 in the base variant.
 
 Not checked
 -----------
