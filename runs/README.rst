@@ -181,13 +181,21 @@ SRAMs.
      - 0
      - 1,898 (iteration 11)
      - 585,525
-   * - route-8, route-9
+   * - route-8
      - global route, as route-7
      - as route-7
      -
      -
      - 0
+     - not run
+     - 585,525
+   * - route-9
+     - detailed route (running)
+     - as route-7
      -
+     -
+     - 0
+     - 6,742 (iteration 2)
      - 585,525
 
 From cts-1 on, timing is per mode from the mode's own SDC with propagated

@@ -219,7 +219,36 @@ after five iterations, none after six, and the same 3,283,430 µm of wire.
 Global routing therefore already kept Metal4 over the SRAMs free, and the
 shorts come from the detailed router alone, which the obstruction of route-9
 keeps off that Metal4. The region adjustment was dropped, and route-9's
-detailed routing was started at 13:56 in the base variant.
+detailed routing was started in the base variant on 8 threads.
+
+.. list-table:: Detailed routing, route-7 against route-9
+   :header-rows: 1
+
+   * - After iteration
+     - route-7 all
+     - route-7 Metal4 shorts
+     - route-9 all
+     - route-9 Metal4 shorts
+   * - 0
+     - 22,240
+     - 1,708
+     - 20,870
+     - 1,086
+   * - 1
+     - 9,523
+     -
+     - 7,559
+     -
+   * - 2
+     - 9,046
+     - 3,018
+     - 6,742
+     - 821
+
+The Metal4 shorts fell to a quarter, while the Metal5 shorts (2,589 against
+2,878) and the spacing errors on TopMetal1 (628 against 86) did not improve.
+Route-9 was still running when this record was written, so its end count,
+antenna repair, fill, GDS, final timing and views are not in it.
 
 Not checked
 -----------
