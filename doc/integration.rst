@@ -195,10 +195,26 @@ line lies under a chip strap of its own rail. These ten taps are the block's
 only supply pins. The chip connects them with its TopMetal2 straps, which run
 east to west across the block.
 
-For example, at the planned width of about 2,040 µm the taps of each rail would
-be near x = 204, 612, 1,020, 1,428 and 1,836 µm. The die size, the exact tap
-coordinates and the chip's TopMetal2 strap pitch come from the floorplan and
-will be given there.
+In the present floorplan (run place-6) the die is 2,016.00 by 1,260.00 µm, and
+the taps are 4 by 4 µm squares on TopMetal1 at these centres, in µm from the
+die origin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - x
+     - y
+   * - VDD
+     - 201.6, 604.8, 1,008.0, 1,411.2, 1,814.4
+     - 630.0
+   * - VSS
+     - 207.6, 610.8, 1,014.0, 1,417.2, 1,820.4
+     - 667.8
+
+The VSS line lies 37.8 µm above the VDD line, which is the chip's TopMetal2
+strap pitch that the floorplan document assumes. The outline and the taps are
+fixed at RTL freeze, which has not been declared yet, so they can still move.
 
 TopMetal2 over the block is the chip's, and the chip must keep its own
 TopMetal2 legal there. In particular, two TopMetal2 lines of which one is wider
