@@ -195,7 +195,7 @@ SRAMs.
      -
      -
      - 0
-     - 6,742 (iteration 2)
+     - 3,666 (iteration 3)
      - 585,525
 
 From cts-1 on, timing is per mode from the mode's own SDC with propagated

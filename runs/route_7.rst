@@ -244,6 +244,11 @@ detailed routing was started in the base variant on 8 threads.
      - 3,018
      - 6,742
      - 821
+   * - 3
+     - 4,797
+     - 2,311
+     - 3,666
+     - 549
 
 The Metal4 shorts fell to a quarter, while the Metal5 shorts (2,589 against
 2,878) and the spacing errors on TopMetal1 (628 against 86) did not improve.
