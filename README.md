@@ -23,19 +23,24 @@ recorded in `runs/`.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Core clock | 8.5734 ns (116.64 MHz) | setup met in `func` after global route: +0.168 ns at slow, +2.949 ns at fast (flow report, guide parasitics) | a7bb005, route-7 |
-| Setup, all modes, slow with OCV | met | met after global route in `func`, `shift` and `capture` (flow report); not signed off | a7bb005, route-7 |
-| Hold at slow and fast | met | missed after global route: `func` −0.652 ns (slow), −0.321 ns (fast); `shift` and `capture` −0.428 ns (slow), −0.200 ns (fast) | a7bb005, route-7 |
+| Core clock | 8.5734 ns (116.64 MHz) | `func` setup after the clock tree: −0.109 ns at slow (TNS −0.13 ns, one memory-test compare path), +2.897 ns at fast, placement parasitics | a7bb005, route-7 (clock tree stage) |
+| Setup, all modes, slow with OCV | met | `line_clk` +4.962 ns, `aclk` +1.691 ns; `shift` and `capture` +0.804 ns worst; `core_clk` as above; not signed off | a7bb005, route-7 (clock tree stage) |
+| Hold at slow and fast | met | met after the clock tree in every mode, +0.051 ns worst at fast (placement parasitics); not signed off | a7bb005, route-7 (clock tree stage) |
+| Routing | clean, Metal1 to TopMetal1 | global route with no overflow; detailed route not clean (1,898 violations when stopped after 11 iterations) | a7bb005, route-7 |
 | Cells | about 32,000 (at most 64,000) | 18,583 synthesized, `RECYCLE_DEPTH` 64 | a7bb005, place-6 |
 | Utilization at start | 56% | 43.7% (pending) | a7bb005, place-6 |
 | Outline | 1.6:1 | 2,016.00 by 1,260.00 µm | a7bb005, place-6 |
-| Receive rate | at most 13.25 line clocks per cell | 13.25 (`bench_rx_line_clocks_per_cell_x100` 1325) | see landing run below |
-| Transmit rate | at most 18 core cycles per cell | 18.00 (`bench_tx_core_cycles_per_cell_x100` 1800) | see landing run below |
-| Scan chains | eight, two per group, lengths within 2% | eight of 634 or 635 flops (0.16%), shift simulation passed | a7bb005, place-6 |
-| Hold buffers | under 8% of standard-cell area | 2.1% after global route (flow report) | a7bb005, route-7 |
+| Receive rate | at most 13.25 line clocks per cell | 13.25 (`bench_rx_line_clocks_per_cell_x100` 1325) | 8a43dcc, CI function checks |
+| Transmit rate | at most 18 core cycles per cell | 18.00 (`bench_tx_core_cycles_per_cell_x100` 1800) | 8a43dcc, CI function checks |
+| Scan chains | eight, two per group, lengths within 2% | eight of 634 or 635 flops (0.16%); chain check and shift simulation passed | a7bb005, place-6 |
+| Hold buffers | under 8% of standard-cell area | 1.9% after the clock tree, 2.1% after the global-route repair (flow reports) | a7bb005, route-7 |
 | Static IR drop, `func` and `shift` | 2% at 1.25 times peak (1.6% at peak) | not run | |
-| Coverage | 90% of lines and branches | 99.6% and 99.6% | see landing run below |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (survivor shown equivalent), 20 of 20 | see landing run below |
+| Coverage | 90% of lines and branches | 99.6% and 99.6% | 8a43dcc, CI function checks |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (survivor shown equivalent), 20 of 20 | 8a43dcc, CI function checks |
+
+The CI function checks are `signoff run signoff/ipp.toml --only
+lock,design,bench,coverage,mutants` as `make ci` runs it, on a clean clone of
+commit 8a43dcc.
 
 The block is flat, so the flat timing check across a hierarchy does not apply.
 The SDC sets no slew limit on clock paths, so no clock-pin slew script is
