@@ -3,11 +3,13 @@ Runs
 
 Each run that decided something has a record of its own:
 ``grid_trial.rst``, ``recycle_depth.rst``, ``placement.rst``,
-``checks.rst``, ``clock_tree.rst``, ``routing.rst`` and ``route_7.rst``. Timing is at the slow corner with 5% OCV and the flow's SDC,
-before any clock tree. Hold is at the fast corner with ideal clocks and no
-hold repair. Overflow is the global placer's final density overflow, since no
-run has reached global routing. Area is the standard-cell area without the
-SRAMs.
+``checks.rst``, ``clock_tree.rst``, ``routing.rst`` and ``route_7.rst`` for
+the flow, and ``function_checks.rst`` for the sign-off's function checks.
+
+Up to place-5, timing is at the slow corner with 5% OCV and the flow's SDC,
+before any clock tree, and hold is at the fast corner with ideal clocks and no
+hold repair. Overflow there is the global placer's final density overflow.
+Area is the standard-cell area without the SRAMs.
 
 .. list-table::
    :header-rows: 1
