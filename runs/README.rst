@@ -1,10 +1,11 @@
 Runs
 ====
 
-Each run that decided something has a record of its own:
-``grid_trial.rst``, ``recycle_depth.rst``, ``placement.rst``,
-``checks.rst``, ``clock_tree.rst``, ``routing.rst`` and ``route_7.rst`` for
-the flow, and ``function_checks.rst`` for the sign-off's function checks.
+Each run that decided something has a record of its own in this folder:
+"Grid trial on the ten SRAM wrappers", "Cell count and the recycling depth",
+"Global placement of the full design", "The placement checks on bad inputs", "Clock tree runs",
+"Global routing runs" and "West column fence and channel ends" for the flow,
+and "Function checks" for the sign-off's function checks.
 
 Up to place-5, timing is at the slow corner with 5% OCV and the flow's SDC,
 before any clock tree, and hold is at the fast corner with ideal clocks and no
