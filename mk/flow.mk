@@ -27,6 +27,32 @@ $(shell mkdir -p $(FLOW_STAMPS); \
     || mv $(FLOW_STAMPS)/$(1).new $(FLOW_STAMPS)/$(1); \
   echo $(FLOW_STAMPS)/$(1))
 endef
+# Inputs of each stage
+# A stage also restarts when the content of one of its input files changes.
+# The sums are rewritten only then, so a checkout laid anew over a kept build
+# folder reruns nothing whose inputs are the same.
+define content_stamp
+$(shell mkdir -p $(FLOW_STAMPS); \
+  sha1sum $(2) > $(FLOW_STAMPS)/$(1).sum.new; \
+  cmp -s $(FLOW_STAMPS)/$(1).sum.new $(FLOW_STAMPS)/$(1).sum && rm $(FLOW_STAMPS)/$(1).sum.new \
+    || mv $(FLOW_STAMPS)/$(1).sum.new $(FLOW_STAMPS)/$(1).sum; \
+  echo $(FLOW_STAMPS)/$(1).sum)
+endef
+SYNTH_INPUTS := $(call content_stamp,synth,$(FLOW_RTL) $(FLOW_CONSTRAINTS))
+FLOORPLAN_INPUTS := $(call content_stamp,floorplan,flow/outline.tcl flow/tracks.tcl flow/route_layers.tcl \
+	flow/scan_replace_hook.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/taps.tcl \
+	$(wildcard flow/scan_replace.tcl flow/scan_lib.tcl))
+PLACE_INPUTS := $(call content_stamp,place,flow/pins.tcl flow/scan_insert_hook.tcl flow/fanout_tree.tcl \
+	$(wildcard flow/scan_insert.tcl flow/scan_lib.tcl))
+PLACE_CHECK_INPUTS := $(call content_stamp,place_check,$(FLOW_CONSTRAINTS) flow/place_checks.tcl \
+	flow/place_report.tcl flow/layout_image.py scripts/check_floorplan.tcl)
+CTS_INPUTS := $(call content_stamp,cts,$(FLOW_CONSTRAINTS) flow/cts_pre.tcl flow/cts_post.tcl)
+REPORT_INPUTS := $(call content_stamp,report,flow/route_report.tcl)
+ROUTE_INPUTS := $(call content_stamp,route,flow/route_pre.tcl)
+FINAL_REPORT_INPUTS := $(call content_stamp,final_report,flow/route_report.tcl flow/route_image.py)
+VIEWS_INPUTS := $(call content_stamp,views,flow/views.tcl)
+ECO_INPUTS := $(call content_stamp,eco,flow/eco.tcl)
+
 SYNTH_SETTINGS := $(call flow_settings,synth,Design Libraries Synthesis,RECYCLE_DEPTH=$(RECYCLE_DEPTH))
 FLOORPLAN_SETTINGS := $(call flow_settings,floorplan,Floorplan Scan Macros,SCAN=$(SCAN) IPP_DIE_WIDTH=$(IPP_DIE_WIDTH) IPP_DIE_HEIGHT=$(IPP_DIE_HEIGHT))
 PLACE_SETTINGS := $(call flow_settings,place,Placement,SCAN=$(SCAN))
@@ -36,26 +62,22 @@ synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_STAMPS)/place_checked
 
-$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RTL) $(FLOW_CONSTRAINTS) $(SYNTH_SETTINGS)
+$(FLOW_RESULTS)/1_synth.odb: $(SYNTH_INPUTS) $(SYNTH_SETTINGS)
 	$(ORFS) clean_synth
 	$(ORFS) synth
 	@grep -E '^ +[0-9]+ +[0-9.E+]+ +cells$$' $(FLOW_REPORTS)/synth_stat.txt
 
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOORPLAN_SETTINGS) \
-		flow/outline.tcl flow/tracks.tcl flow/route_layers.tcl flow/scan_replace_hook.tcl \
-		flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/taps.tcl $(wildcard flow/scan_replace.tcl flow/scan_lib.tcl)
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOORPLAN_SETTINGS) $(FLOORPLAN_INPUTS)
 	$(ORFS) clean_floorplan
 	$(ORFS) floorplan
 
-$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(PLACE_SETTINGS) \
-		flow/pins.tcl flow/scan_insert_hook.tcl flow/fanout_tree.tcl $(wildcard flow/scan_insert.tcl flow/scan_lib.tcl)
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(PLACE_SETTINGS) $(PLACE_INPUTS)
 	$(ORFS) clean_place
 	$(ORFS) $@
 
 # Checks and reports on the placed block
 # Any failure here fails the target, and the stamp is written only after all pass.
-$(FLOW_STAMPS)/place_checked: $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_CONSTRAINTS) \
-		flow/place_checks.tcl flow/place_report.tcl flow/layout_image.py scripts/check_floorplan.tcl
+$(FLOW_STAMPS)/place_checked: $(FLOW_RESULTS)/3_3_place_gp.odb $(PLACE_CHECK_INPUTS)
 	rm -f $@
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_checks.tcl RUN_LOG_NAME_STEM=3_3_place_checks \
 		IPP_SDC=$(CURDIR)/$(FLOW_SDC)
@@ -93,24 +115,23 @@ views: $(FLOW_VIEWS)/ipp.lef
 
 # Resizing and detailed placement belong to ORFS's place stage but run here,
 # so that make place stops at the checked global placement.
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/place_checked $(CTS_SETTINGS) $(FLOW_CONSTRAINTS) \
-		flow/cts_pre.tcl flow/cts_post.tcl
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/place_checked $(CTS_SETTINGS) $(CTS_INPUTS)
 	$(ORFS) clean_cts
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(ORFS) do-4_1_cts do-4_cts
 
-$(FLOW_STAMPS)/cts_reported: $(FLOW_RESULTS)/4_cts.odb flow/route_report.tcl
+$(FLOW_STAMPS)/cts_reported: $(FLOW_RESULTS)/4_cts.odb $(REPORT_INPUTS)
 	$(call stage_report,4_cts,$(FLOW_RESULTS)/4_cts.odb,placement)
 	cat $(FLOW_REPORTS)/4_cts_sram_clock.rpt
 	touch $@
 
 # Global routing stops on any overflow. Detailed routing starts from a
 # reported global route only.
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/cts_reported $(ROUTE_SETTINGS) flow/route_pre.tcl
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/cts_reported $(ROUTE_SETTINGS) $(ROUTE_INPUTS)
 	$(ORFS) clean_route
 	$(ORFS) do-5_1_grt
 
-$(FLOW_STAMPS)/grt_reported: $(FLOW_RESULTS)/5_1_grt.odb flow/route_report.tcl
+$(FLOW_STAMPS)/grt_reported: $(FLOW_RESULTS)/5_1_grt.odb $(REPORT_INPUTS)
 	$(call stage_report,5_1_grt,$(FLOW_RESULTS)/5_1_grt.odb,global_routing)
 	grep -A14 'Final congestion report' $(FLOW_LOGS)/5_1_grt.log | tail -12
 	touch $@
@@ -124,7 +145,7 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FINAL_SETTINGS)
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(ORFS) do-gds
 
-$(FLOW_STAMPS)/final_reported: $(FLOW_RESULTS)/6_final.gds flow/route_report.tcl flow/route_image.py
+$(FLOW_STAMPS)/final_reported: $(FLOW_RESULTS)/6_final.gds $(FINAL_REPORT_INPUTS)
 	$(call stage_report,6_final,$(FLOW_RESULTS)/6_final.odb,$(FLOW_RESULTS)/6_final.spef)
 	IPP_LEFS="$(FLOW_LEFS)" IPP_DEF=$(FLOW_RESULTS)/6_final.def IPP_PNG=$(FLOW_REPORTS)/6_final.png \
 		klayout -zz -r flow/route_image.py
@@ -133,7 +154,7 @@ $(FLOW_STAMPS)/final_reported: $(FLOW_RESULTS)/6_final.gds flow/route_report.tcl
 # Hand-off views
 # Each corner's Liberty view is written in a session of its own, because with
 # both corners loaded the fast view gets the slow clock-to-output.
-$(FLOW_VIEWS)/ipp.lef: $(FLOW_STAMPS)/final_reported flow/views.tcl
+$(FLOW_VIEWS)/ipp.lef: $(FLOW_STAMPS)/final_reported $(VIEWS_INPUTS)
 	rm -rf $(FLOW_VIEWS)
 	mkdir -p $(FLOW_VIEWS)
 	for corner in slow fast; do \
@@ -157,7 +178,7 @@ ECO_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)
 .PHONY: eco
 eco: $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_final.gds: $(FLOW_STAMPS)/final_reported flow/eco.tcl
+$(ECO_RESULTS)/6_final.gds: $(FLOW_STAMPS)/final_reported $(ECO_INPUTS)
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/ipp_power_sources.toml $(ECO_RESULTS)/
