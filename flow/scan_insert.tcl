@@ -195,16 +195,26 @@ foreach group {0 1 2 3} {
         foreach flop $flops {
             if {[scan_is_early_stage [$flop getName]]} { lappend early $flop } else { lappend others $flop }
         }
-        set flops [concat $early $others]
         set half [expr {[llength $flops] / 2}]
-        if {[llength $flops] < 8} {
+        if {[llength $flops] < 8 || [llength $others] < 2} {
             set half [expr {[llength $first] <= [llength $second] ? [llength $flops] : 0}]
         } elseif {[llength $flops] % 2} {
             incr half $extra
             set extra [expr {1 - $extra}]
         }
-        lappend first {*}[lrange $flops 0 [expr {$half - 1}]]
-        lappend second {*}[lrange $flops $half end]
+
+        # Each half takes its share of the first stages ahead of at least one
+        # other flop, so that neither half ends on a first stage.
+        set total [llength $flops]
+        set others_count [llength $others]
+        if {$half == $total || $half == 0} {
+            set others_first [expr {$half == 0 ? 0 : $others_count}]
+        } else {
+            set others_first [expr {max(1, min($others_count - 1, $half - [llength $early] * $half / $total))}]
+        }
+        set early_first [expr {max(0, min([llength $early], $half - $others_first))}]
+        lappend first {*}[lrange $early 0 [expr {$early_first - 1}]] {*}[lrange $others 0 [expr {$others_first - 1}]]
+        lappend second {*}[lrange $early $early_first end] {*}[lrange $others $others_first end]
         incr count [llength $flops]
     }
     dict set group_flops $group $count
