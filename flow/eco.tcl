@@ -11,6 +11,7 @@ if { $step eq "prepare" } {
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # Start of the round
 # The sign-off extracts the parasitics that the repair steps read from this
@@ -141,6 +142,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 # another chain of delay cells. The database keeps the mark, so it is taken
 # off again before writing, or antenna repair could not add a diode there.
 set sram_nets {}
+set sram_net_names {}
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
     continue
@@ -149,6 +151,7 @@ foreach inst [$block getInsts] {
     set net [$iterm getNet]
     if { [$iterm isInputSignal] && $net ne "NULL" && [[$iterm getMTerm] getName] ne "A_CLK" } {
       lappend sram_nets {*}[get_nets [$net getName]]
+      lappend sram_net_names [$net getName]
     }
   }
 }
@@ -170,6 +173,60 @@ if { $mode eq "func" } {
       replace_cell $register $start
     }
   }
+
+  # Weak drivers of long wires
+  # repair_design and repair_timing rebuffer a net along the Steiner tree of
+  # its pins. A net that global routing took round a full region has several
+  # times that length, and on route-13 both left such nets at up to 503 fF and
+  # 7.5 ns of slew at slow, the worst setup path among them (RSZ-0075 on their
+  # drivers, for example u_lookup.addr_load with 2,145 um of wire in a 484 um
+  # box). Each signal driver whose output still slews over 1.5 ns (the larger
+  # of the loaded corners, 60% of the kit's 2.51 ns limit, since the nets are
+  # routed again) gets a buffer beside it that takes all its loads, as the
+  # cells that drive these nets have no stronger size in the kit. The
+  # incremental route then takes both nets again.
+  set drive_slew 1.5
+  set drive_nets {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if { [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [lsearch -exact $sram_net_names $name] >= 0 } {
+      continue
+    }
+    set driver ""
+    set clocked 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      } elseif { [[$iterm getMTerm] getSigType] eq "CLOCK" } {
+        set clocked 1
+      }
+    }
+    if { $driver eq "" || $clocked || [llength [$net getBTerms]] > 0 } {
+      continue
+    }
+    set inst [$driver getInst]
+    if { [[$inst getMaster] isBlock] || [regexp {^(clkbuf|delaybuf|clkload|u_test_clock_mux)} [$inst getName]] } {
+      continue
+    }
+    set pin [get_pins -quiet "[$inst getName]/[[$driver getMTerm] getName]"]
+    if { $pin eq "" } {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if { $slew > $drive_slew } {
+      lappend drive_nets [list $name [$inst getName] [$inst getLocation] $slew]
+    }
+  }
+  set drive_count 0
+  foreach entry $drive_nets {
+    lassign $entry name driver location slew
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $name \
+      -location [list [expr { [lindex $location 0] / double($dbu) }] [expr { [lindex $location 1] / double($dbu) }]] \
+      -buffer_name eco_drive_$drive_count -net_name eco_drive_net_$drive_count
+    utl::report [format "IPP drive buffer on %s (driver %s, %.2f ns)" $name $driver $slew]
+    incr drive_count
+  }
+  utl::info FLW 974 "Buffered $drive_count weak drivers of long wires"
 }
 set_dont_touch $registers
 repair_timing_helper -setup
