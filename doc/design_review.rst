@@ -561,9 +561,16 @@ F1 to F8 below are the reviewer's, with the reviewer's failing case.
        and a cut near the transmit stage at the east edge carries up to 256
        read bits.
      - moderate
-     - The maximum over every column of GCells along each channel is to be
-       taken from route-13's database. Not yet done.
-     - Not covered yet
+     - Taken from route-13's routed database by ``scripts/route_crossings.py``,
+       counting the nets with a level wire across each x on a 7.2 µm pitch:
+       channel A carries at most 333 nets, at x = 1,054.1 µm at the spine,
+       and channel B 280, at x = 1,046.9 µm. At 2.86 tracks per µm they ask
+       for 116 and 98 µm against 95 and 87, and more
+       with F2's capacity; the shortfall is at the spine's mouths, where
+       route-13's detours start. The upright crossings of the spine are
+       counted in the floorplan document ("Spine and vertical crossings").
+       The channels are not changed: the band would have to give 30 µm.
+     - Route-13's database (the crossing count in the floorplan document)
    * - F5
      - A tap of 4 by 4 µm takes at most four TopVia2 cuts under a chip strap
        (0.55 Ω, 32.4 mA), and two under a 2.2 µm strap (1.1 Ω, 16.2 mA),

@@ -215,6 +215,44 @@ TopMetal1 straps to feed its rails, since pdngen leaves a narrower column
 without a connection. The spine carries the routes between the channels and
 the band.
 
+Spine and vertical crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Across the SRAM rows only Metal2, Metal4 and TopMetal1 run upright, and over
+the SRAMs only TopMetal1, since the macros block Metal1 to Metal4. The routed
+layout of route-13 (after its ECO round) had 833 nets whose pins lie on both
+sides of the SRAM row pair M and L0 (y = 390 µm); 289 of their pin boxes span
+the spine. At that height the nets crossed in the west column with its halo
+(335), the spine with its halos (166: 105 on Metal4, 53 on Metal2, 9 on
+TopMetal1), the east column with its halo (193) and over the SRAMs on
+TopMetal1 (152). ``scripts/route_crossings.py`` counts them from the routed
+DEF.
+At the global-route reserves of the flow (Metal2 0.65, Metal4 0.15), the
+spine and its two side halos offer
+
+.. math::
+
+   \frac{0.35}{0.48} + \frac{0.85}{0.48} + \frac{1}{3.28} = 2.8\ \mathrm{tracks\ per\ µm}
+
+so the 289 nets that span it would ask for 103 µm of routing width, or a
+spine of 83 µm between the halos, against route-13's 57.5 µm. Route-13's
+worst setup path and most of its slew misses are nets that global routing
+took round the spine through the columns (u_lookup.addr_load: 2,145 µm of
+wire in a 484 µm box, over SRAM row M on Metal5 to the west column and back
+along channel A).
+
+Run fb-spine took a spine of 86 µm from the east column (80 to 62 µm) and
+the west column (249.4 to 238.9 µm, whose cells then stand at 62% of it
+instead of 60%). Global routing needed 31 extra iterations against route-13's
+12 and ended with 4,084,927 µm of wire against 3,514,579 µm (Metal5 demand
+138,260 against 97,372), from a global placement of nearly the same
+wirelength (1.888 against 1.840 × 10⁹ in database units). The two columns
+carry as many crossings as the spine, so width moved between them moves the
+detours and does not remove them; the run was stopped at global route, and
+route-13's widths stand. The crossings need more upright capacity in total,
+which at this outline means TopMetal1 over the SRAMs or fewer nets across
+the rows, and neither has been tried.
+
 West column fence
 ~~~~~~~~~~~~~~~~~
 

@@ -88,3 +88,12 @@ dfg-case:
 		echo "DFG_CASE FAIL: both builds give the same result, so the fault is not reproduced"; exit 1; \
 	fi
 	@echo "DFG_CASE REPRODUCED: the two builds differ"
+
+# Wire crossings of a routed DEF by region (floorplan document, "Spine and
+# vertical crossings"), at the heights in CROSSINGS_Y (um)
+CROSSINGS_DEF ?= $(BUILD)/flow/results/ihp-sg13g2/ipp/base_eco/6_final.def
+CROSSINGS_Y ?= 390
+
+.PHONY: crossings
+crossings:
+	python3 scripts/route_crossings.py $(CROSSINGS_DEF) $(CROSSINGS_Y)
