@@ -13,6 +13,93 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Nets, places and routing shared by the steps
+
+# Inputs of the SRAMs other than their clocks
+proc sram_input_nets { block } {
+  set names {}
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { [$iterm isInputSignal] && $net ne "NULL" && [[$iterm getMTerm] getName] ne "A_CLK" } {
+        lappend names [$net getName]
+      }
+    }
+  }
+  return $names
+}
+
+# Pins and places of every signal net, to find the nets that the repair touches
+proc net_signatures { block } {
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]"
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# Legalize the new and resized cells only, then take the wires off every net
+# whose pins changed or moved, so that the incremental global route takes them
+proc place_and_release { block masters before what } {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+         && [dict get $masters $name] eq [[$inst getMaster] getName] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set after [net_signatures $block]
+  set touched 0
+  dict for {name pins} $after {
+    if { ![dict exists $before $name] || [dict get $before $name] ne $pins } {
+      set wire [[$block findNet $name] getWire]
+      if { $wire ne "NULL" } {
+        odb::dbWire_destroy $wire
+      }
+      incr touched
+    }
+  }
+  utl::info FLW 970 "$what touched $touched nets"
+}
+
+# Detailed route of the nets without wires, with antenna repair. Any violation
+# that the router leaves stops the round.
+proc route_changed_nets { drc_report antenna_report } {
+  set route_report $::env(REPORTS_DIR)/$drc_report
+  set route_args [list -output_drc $route_report -verbose 1]
+  detailed_route {*}$route_args
+  set rounds 0
+  while { [check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr rounds
+  }
+  set handle [open $route_report]
+  set violations [llength [regexp -all -inline -line {^\s*violation type} [read $handle]]]
+  close $handle
+  if { $violations > 0 } {
+    utl::error FLW 973 "Detailed routing left $violations violations, listed in $route_report"
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/$antenna_report
+}
+
 # Start of the round
 # The sign-off extracts the parasitics that the repair steps read from this
 # variant's 6_final.odb, so the start is written there too. The final steps
@@ -45,6 +132,79 @@ if { $step eq "prepare" } {
   make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 
   remove_fillers
+
+  # Weak drivers of long wires
+  # repair_design and repair_timing rebuffer a net along the Steiner tree of
+  # its pins. A net that global routing took round a full region has several
+  # times that length, and on route-13 both left such nets at up to 503 fF and
+  # 7.5 ns of slew at slow, the worst setup path among them (RSZ-0075 on their
+  # drivers, for example u_lookup.addr_load with 2,145 um of wire in a 484 um
+  # box). Each signal driver whose output slews over 1.5 ns at slow on the
+  # flow's final extraction (60% of the kit's 2.51 ns limit, since the nets are
+  # routed again) gets a buf_8 beside it that takes all its loads, as the cells
+  # that drive these nets have no stronger size in the kit. The nets are routed
+  # here, so that the sign-off's extraction for the repair steps has them: in
+  # the repair session itself the old driver kept the wire's parasitics and the
+  # next session saw none, which hid hold paths from the repair.
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(IPP_ECO_SOURCE)/6_final.spef
+  }
+  cd $::env(IPP_ROOT)
+  set ::clock_tree_built 1
+  read_sdc constraints/ipp_func.sdc
+  set_propagated_clock [all_clocks]
+  set sram_net_names [sram_input_nets $block]
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  set before [net_signatures $block]
+  global_route -start_incremental
+  set drive_nets {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if { [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [lsearch -exact $sram_net_names $name] >= 0 } {
+      continue
+    }
+    set driver ""
+    set clocked 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      } elseif { [[$iterm getMTerm] getSigType] eq "CLOCK" } {
+        set clocked 1
+      }
+    }
+    if { $driver eq "" || $clocked || [llength [$net getBTerms]] > 0 } {
+      continue
+    }
+    set inst [$driver getInst]
+    if { [[$inst getMaster] isBlock] || [regexp {^(clkbuf|delaybuf|clkload|u_test_clock_mux)} [$inst getName]] } {
+      continue
+    }
+    set pin [get_pins -quiet "[$inst getName]/[[$driver getMTerm] getName]"]
+    if { $pin eq "" } {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if { $slew > 1.5 } {
+      lappend drive_nets [list $name [$inst getName] [$inst getLocation] $slew]
+    }
+  }
+  set drive_count 0
+  foreach entry $drive_nets {
+    lassign $entry name driver location slew
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $name \
+      -location [list [expr { [lindex $location 0] / double($dbu) }] [expr { [lindex $location 1] / double($dbu) }]] \
+      -buffer_name eco_drive_$drive_count -net_name eco_drive_net_$drive_count
+    utl::report [format "IPP drive buffer on %s (driver %s, %.2f ns)" $name $driver $slew]
+    incr drive_count
+  }
+  utl::info FLW 974 "Buffered $drive_count weak drivers of long wires"
+  place_and_release $block $masters $before "Drive buffering"
+  global_route -end_incremental
+  route_changed_nets 6_0_eco_drive_drc.rpt 6_0_eco_drive_antennas.log
+
   write_db $working
   write_db $::env(RESULTS_DIR)/6_final.odb
   exit
@@ -54,22 +214,7 @@ if { $step eq "prepare" } {
 # The repair steps leave the nets that they changed without wires and with
 # new guides. Any violation that the router leaves stops the round.
 if { $step eq "route" } {
-  set route_report $::env(REPORTS_DIR)/5_route_drc.rpt
-  set route_args [list -output_drc $route_report -verbose 1]
-  detailed_route {*}$route_args
-  set rounds 0
-  while { [check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
-    repair_antennas
-    detailed_route {*}$route_args
-    incr rounds
-  }
-  set handle [open $route_report]
-  set violations [llength [regexp -all -inline -line {^\s*violation type} [read $handle]]]
-  close $handle
-  if { $violations > 0 } {
-    utl::error FLW 973 "Detailed routing left $violations violations, listed in $route_report"
-  }
-  check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+  route_changed_nets 5_route_drc.rpt 6_0_eco_antennas.log
 
   filler_placement $::env(FILL_CELLS)
   global_connect
@@ -111,23 +256,6 @@ if { $step eq "check" } {
   exit
 }
 
-# Pins and places of every signal net, to find the nets that the repair touches
-proc net_signatures { block } {
-  set signatures [dict create]
-  foreach net [$block getNets] {
-    if { [$net isSpecial] } {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]"
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
-}
-
 global_route -start_incremental
 set before [net_signatures $block]
 set masters [dict create]
@@ -142,18 +270,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 # another chain of delay cells. The database keeps the mark, so it is taken
 # off again before writing, or antenna repair could not add a diode there.
 set sram_nets {}
-set sram_net_names {}
-foreach inst [$block getInsts] {
-  if { ![[$inst getMaster] isBlock] } {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { [$iterm isInputSignal] && $net ne "NULL" && [[$iterm getMTerm] getName] ne "A_CLK" } {
-      lappend sram_nets {*}[get_nets [$net getName]]
-      lappend sram_net_names [$net getName]
-    }
-  }
+foreach name [sram_input_nets $block] {
+  lappend sram_nets {*}[get_nets $name]
 }
 
 set_dont_touch $sram_nets
@@ -173,98 +291,17 @@ if { $mode eq "func" } {
       replace_cell $register $start
     }
   }
-
-  # Weak drivers of long wires
-  # repair_design and repair_timing rebuffer a net along the Steiner tree of
-  # its pins. A net that global routing took round a full region has several
-  # times that length, and on route-13 both left such nets at up to 503 fF and
-  # 7.5 ns of slew at slow, the worst setup path among them (RSZ-0075 on their
-  # drivers, for example u_lookup.addr_load with 2,145 um of wire in a 484 um
-  # box). Each signal driver whose output still slews over 1.5 ns (the larger
-  # of the loaded corners, 60% of the kit's 2.51 ns limit, since the nets are
-  # routed again) gets a buffer beside it that takes all its loads, as the
-  # cells that drive these nets have no stronger size in the kit. The
-  # incremental route then takes both nets again.
-  set drive_slew 1.5
-  set drive_nets {}
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if { [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [lsearch -exact $sram_net_names $name] >= 0 } {
-      continue
-    }
-    set driver ""
-    set clocked 0
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        set driver $iterm
-      } elseif { [[$iterm getMTerm] getSigType] eq "CLOCK" } {
-        set clocked 1
-      }
-    }
-    if { $driver eq "" || $clocked || [llength [$net getBTerms]] > 0 } {
-      continue
-    }
-    set inst [$driver getInst]
-    if { [[$inst getMaster] isBlock] || [regexp {^(clkbuf|delaybuf|clkload|u_test_clock_mux)} [$inst getName]] } {
-      continue
-    }
-    set pin [get_pins -quiet "[$inst getName]/[[$driver getMTerm] getName]"]
-    if { $pin eq "" } {
-      continue
-    }
-    set slew [get_property $pin slew_max]
-    if { $slew > $drive_slew } {
-      lappend drive_nets [list $name [$inst getName] [$inst getLocation] $slew]
-    }
-  }
-  set drive_count 0
-  foreach entry $drive_nets {
-    lassign $entry name driver location slew
-    insert_buffer -buffer_cell sg13g2_buf_8 -net $name \
-      -location [list [expr { [lindex $location 0] / double($dbu) }] [expr { [lindex $location 1] / double($dbu) }]] \
-      -buffer_name eco_drive_$drive_count -net_name eco_drive_net_$drive_count
-    utl::report [format "IPP drive buffer on %s (driver %s, %.2f ns)" $name $driver $slew]
-    incr drive_count
-  }
-  utl::info FLW 974 "Buffered $drive_count weak drivers of long wires"
 }
 set_dont_touch $registers
 repair_timing_helper -setup
 unset_dont_touch $registers
 repair_timing_helper -hold
 
-# Only new and resized cells may move, so the rest are locked while the
-# placement is legalized.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-       && [dict get $masters $name] eq [[$inst getMaster] getName] } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+# Only new and resized cells may move while the placement is legalized. The
+# global route of this session then takes the nets whose pins changed or
+# moved, and the routing step gives them wires.
 unset_dont_touch $sram_nets
+place_and_release $block $masters $before "Repair in $mode"
 report_mode $mode "after repair"
-
-# Rip up the nets whose pins changed or moved
-# The global route of this session takes them, and the routing step gives
-# them wires.
-set after [net_signatures $block]
-set touched 0
-dict for {name pins} $after {
-  if { ![dict exists $before $name] || [dict get $before $name] ne $pins } {
-    set wire [[$block findNet $name] getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-    incr touched
-  }
-}
-utl::info FLW 970 "Repair in $mode touched $touched nets"
 global_route -end_incremental
 write_db $working
