@@ -205,12 +205,12 @@ foreach group {0 1 2 3} {
 
         # Each half takes its share of the first stages ahead of at least one
         # other flop, so that neither half ends on a first stage.
-        set total [llength $flops]
+        set domain_count [llength $flops]
         set others_count [llength $others]
-        if {$half == $total || $half == 0} {
+        if {$half == $domain_count || $half == 0} {
             set others_first [expr {$half == 0 ? 0 : $others_count}]
         } else {
-            set others_first [expr {max(1, min($others_count - 1, $half - [llength $early] * $half / $total))}]
+            set others_first [expr {max(1, min($others_count - 1, $half - [llength $early] * $half / $domain_count))}]
         }
         set early_first [expr {max(0, min([llength $early], $half - $others_first))}]
         lappend first {*}[lrange $early 0 [expr {$early_first - 1}]] {*}[lrange $others 0 [expr {$others_first - 1}]]
