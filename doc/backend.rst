@@ -106,43 +106,51 @@ which with the read register's setup and the derate leaves no room in the
 branches before the tree is built (``flow/cts_pre.tcl``) and hung back on
 afterwards, each through its own ``sg13g2_buf_8``, from the net of its branch
 whose arrival gives about ``IPP_SRAM_CLOCK_ADVANCE`` (1.3 ns) ahead of the
-mean register arrival at slow. The choice is made twice. The first pass
-assumes 0.15 ns through the buffer and its wires, and the second uses the
-delay measured at the SRAM pin.
+mean register arrival of the branch at slow (``flow/cts_post.tcl``). Each
+SRAM clock comes through two buffers: a ``sg13g2_buf_16`` at the tap driver
+and a ``sg13g2_buf_8`` in the channel 10 µm off the SRAM clock pin. In
+channel B and the south band the branch reaches the SRAM only at its leaves,
+too late for the advance, so the tap may lie beyond an SRAM row, and the wire
+between the two buffers then crosses that row on TopMetal1. The buffers stand
+at the two ends of that wire, never halfway, as they did when the tap nets
+overflowed global routing over the SRAMs (route-1). The first choice takes
+0.25 ns plus 0.3 ns per mm for the buffers and their wire, and the second
+the delay measured. The report is ``reports/.../4_cts_sram_clock.rpt``.
 
-Only nets driven from the channel that the SRAM's pin edge faces are
-candidates, because a clock wire across an SRAM row overflowed global routing
-in route-1. A net also costs 0.05 ns for every 200 µm from the SRAM, and a leaf
-net that already has 8 loads is left alone. The report is
-``reports/.../4_cts_sram_clock.rpt``.
-
-.. list-table:: Advance on the mean ``core_clk`` register arrival in route-7 (ns)
+.. list-table:: Advance on the mean ``core_clk`` register arrival of the branch after the tree in route-14 (ns)
    :header-rows: 1
 
    * - SRAM
+     - Tap distance (µm)
      - Slow
      - Fast
    * - C0, C1
-     - 1.32, 1.32
-     - 0.60, 0.60
+     - 534, 619
+     - 1.240, 1.222
+     - 0.539, 0.524
    * - C2, C3
-     - 0.84, 0.84
-     - 0.36, 0.36
+     - 467, 552
+     - 1.386, 1.368
+     - 0.633, 0.618
    * - L0, L1
-     - 1.29, 1.29
-     - 0.60, 0.60
+     - 167, 146
+     - 1.329, 1.331
+     - 0.611, 0.612
    * - L2, L3
-     - 0.83, 0.83
-     - 0.36, 0.36
+     - 721, 629
+     - 1.285, 1.304
+     - 0.516, 0.530
    * - M
-     - 0.72
-     - 0.32
+     - 554
+     - 1.236
+     - 0.535
    * - Q
-     - 0.63
-     - 0.27
+     - 355
+     - 1.383
+     - 0.603
 
-The SRAMs facing channel A get their 1.3 ns. Those facing channel B and the
-south band get less, because the early nets of their branches run elsewhere.
+Every SRAM is within 0.08 ns of the 1.3 ns asked; banks 0 and 1 and the copy
+list, whose taps lie furthest along their branch, get the least.
 
 Timing repair
 -------------

@@ -44,3 +44,12 @@ database passed with the utilization row pending, and the copy failed::
 
    FAIL floorplan_taps: VDD tap 4 at x = 1899.28 um, expected 1799.28 um
    [ERROR FLW-0760] Floorplan check: 1 failure(s).
+
+The crossing count (``scripts/route_crossings.py``, ``make crossings``) is a
+measurement for the floorplan document, not a check, but it stops on input it
+cannot read. On a DEF that holds only ``NETS 0 ;`` it exited with 1::
+
+   route_crossings: /tmp/bad.def: no units, rows, 512x64 macros or routed wires
+
+and on route-13's routed DEF it printed the counts given in the floorplan
+document.
