@@ -44,8 +44,10 @@ hold-area:
 		scripts/hold_buffer_area.tcl 2>&1 | tee $(SCRIPTS_BUILD)/hold_area.log
 
 ir-maps:
-	python3 scripts/ir_map.py $(IR_FUNC_RUN) --mode func --taps $(IR_TAPS) --supply $(IR_SUPPLY) --out $(IR_MAPS)
-	python3 scripts/ir_map.py $(IR_SHIFT_RUN) --mode shift --taps $(IR_TAPS) --supply $(IR_SUPPLY) --out $(IR_MAPS)
+	python3 scripts/ir_map.py $(IR_FUNC_RUN) --mode func --taps $(IR_TAPS) --supply $(IR_SUPPLY) \
+		--power signoff/ipp_func.toml --out $(IR_MAPS)
+	python3 scripts/ir_map.py $(IR_SHIFT_RUN) --mode shift --taps $(IR_TAPS) --supply $(IR_SUPPLY) \
+		--power signoff/ipp_shift.toml --out $(IR_MAPS)
 
 # synthetic files in the sign-off's format, laid out as a run folder
 ir-maps-case:

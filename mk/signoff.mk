@@ -24,5 +24,5 @@ signoff-scripts:
 	$(MAKE) --no-print-directory check-scan SCAN_DB=$(FINAL_ODB) SCAN_DESCRIPTION=$(ECO_RESULTS)/ipp_scan.txt
 	$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_DESIGN=$(FINAL_ODB) SCAN_SHIFT_DESCRIPTION=$(ECO_RESULTS)/ipp_scan.txt
 	$(MAKE) --no-print-directory shift-ir SHIFT_IR_DB=$(FINAL_ODB)
-	$(MAKE) --no-print-directory ir-maps IR_FUNC_RUN=$(SIGNOFF_OUT)/ipp-func IR_SHIFT_RUN=$(SCRIPTS_BUILD)/shift_ir \
+	$(MAKE) --no-print-directory ir-maps IR_FUNC_RUN=$(SIGNOFF_OUT)/ipp-func IR_SHIFT_RUN=$(SIGNOFF_OUT)/ipp-shift \
 		IR_TAPS=$(ECO_RESULTS)/ipp_power_sources.toml

@@ -2,6 +2,7 @@
 """Static IR drop maps of ipp from the sign-off's per-net voltage files."""
 
 import argparse
+import json
 import csv
 import math
 import pathlib
@@ -141,7 +142,22 @@ def write_png(path, image, colours, title):
     return len(data)
 
 
-def render(net, ir_dir, run, mode, supply, taps_file, out_dir, bin_um):
+def workload_text(power_file, run):
+    """The workload, its window and the run's power, from the sign-off's [power] settings"""
+    with open(power_file, "rb") as handle:
+        power = tomllib.load(handle).get("power")
+    if not power or not all(key in power for key in ("workload", "from_ns", "to_ns")):
+        raise MapError(f"{power_file}: no [power] workload, from_ns and to_ns")
+    try:
+        with open(run / "report.json") as handle:
+            milliwatts = json.load(handle)["figures"]["power_mw"]
+    except (KeyError, TypeError, ValueError) as error:
+        raise MapError(f"{run / 'report.json'}: no power_mw figure ({error})")
+    return (f"workload {power['workload']}, {power['from_ns'] / 1000:g} to {power['to_ns'] / 1000:g} us, "
+            f"{milliwatts:.2f} mW")
+
+
+def render(net, ir_dir, run, mode, supply, taps_file, out_dir, bin_um, workload):
     points = read_table(ir_dir / f"{net}.voltage.csv", VOLTAGE_COLUMNS, (3, 4, 5))
     segments = read_table(ir_dir / f"{net}.current.csv", CURRENT_COLUMNS, (1, 2, 4, 5))
     taps = read_taps(taps_file, net)
@@ -192,13 +208,14 @@ def render(net, ir_dir, run, mode, supply, taps_file, out_dir, bin_um):
         drawing[max(0, r - 4):r + 5, max(0, c - 4):c + 5] = WHITE
 
     # page: title, map with frame, colour bar with labels in mV and %
-    left, top, bar, labels = 12, 52, 20, 130
+    left, top, bar, labels = 12, 74, 20, 130
     image = np.full((top + height + 24, left + width + 16 + bar + labels), WHITE, dtype=np.uint8)
     image[top - 1:top + height + 1, left - 1:left + width + 1] = FRAME
     image[top:top + height, left:left + width] = drawing
     title = f"{mode} {net}: worst drop {worst_mv:.2f} mV ({worst_pct:.3f}% of {supply:g} V)"
     draw_text(image, title, left, 8, 2, BLACK)
     draw_text(image, f"run {run}", left, 30, 2, BLACK)
+    draw_text(image, workload, left, 52, 2, BLACK)
     draw_text(image, "squares: taps   x: worst cell   grey: no cell", left, top + height + 8, 1, BLACK)
     bar_left = left + width + 16
     for r in range(height):
@@ -212,7 +229,7 @@ def render(net, ir_dir, run, mode, supply, taps_file, out_dir, bin_um):
 
     out_dir.mkdir(parents=True, exist_ok=True)
     path = out_dir / f"ir_{mode}_{net}.png"
-    size = write_png(path, image, palette(), f"{title}, run {run}")
+    size = write_png(path, image, palette(), f"{title}, run {run}, {workload}")
     print(f"{mode} {net} worst_drop_mv {worst_mv:.3f} worst_drop_pct {worst_pct:.4f} "
           f"at {points[worst, 0]:g} {points[worst, 1]:g} png {path} bytes {size}")
 
@@ -225,6 +242,9 @@ def main():
     parser.add_argument("--supply", type=float, default=1.2, help="supply in V (default 1.2)")
     parser.add_argument("--bin", type=float, default=10.0, help="bin size in um (default 10)")
     parser.add_argument("--out", required=True, type=pathlib.Path, help="folder for the PNGs")
+    parser.add_argument("--power", type=pathlib.Path,
+                        help="sign-off TOML whose [power] gives the workload and its window; "
+                             "the run's report.json then gives its power")
     args = parser.parse_args()
 
     try:
@@ -232,8 +252,9 @@ def main():
         nets = sorted(path.name[:-len(".voltage.csv")] for path in ir_dir.glob("*.voltage.csv"))
         if not nets:
             raise MapError(f"no NET.voltage.csv in {ir_dir}")
+        workload = workload_text(args.power, args.run) if args.power else "workload not given"
         for net in nets:
-            render(net, ir_dir, args.run, args.mode, args.supply, args.taps, args.out, args.bin)
+            render(net, ir_dir, args.run, args.mode, args.supply, args.taps, args.out, args.bin, workload)
     except (MapError, OSError, tomllib.TOMLDecodeError) as error:
         print(f"ir_map: {error}", file=sys.stderr)
         sys.exit(1)
