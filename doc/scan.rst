@@ -92,7 +92,7 @@ bands (west to east in even bands, east to west in odd ones). Each domain's run
 is split in half between the group's two chains, and a chain changes domain at
 most twice. A domain of fewer than eight flops stays whole in one chain, to
 keep synchronizer stages off the segment ends, so the two chains of a group
-can differ by a few flops (three in group 0 of route-13).
+can differ by a few flops (three in group 0 of route-14).
 
 The order matters in ``func``, because the kit's scan flops check SCD whatever
 SCE holds, so the chain hops are timed there too. A hop from ``line_clk`` to
@@ -259,15 +259,16 @@ For example, ``cell 2 216 latch u_scan_lockup_2_0 line_clk`` says that the
 217th cell of chain 2 is a lockup latch clocked with ``line_clk``'s tree. A
 chain's length counts its flops only, since a lockup latch adds no shift cycle.
 
-The chains of route-13 after its timing ECO round (flow at commit 2a863b9,
-``make signoff`` at commit 8c4f41f) are listed below. Positions count every
-cell from ``scan_in``, latches included, starting at 0. Each lockup latch is
-clocked by the tree of the domain before it. For example, chain 2 starts with
+The chains of route-14, the block after its timing ECO round as one ``make
+signoff`` builds it from a clean checkout of commit 6636cf4, are listed below.
+They match route-13's in length, domain order and latch position. Positions
+count every cell from ``scan_in``, latches included, starting at 0. Each
+lockup latch is clocked by the tree of the domain before it. For example, chain 2 starts with
 216 ``line_clk`` flops (cells 0 to 215), passes the latch at cell 216 into 370
 ``core_clk`` flops, and passes the latch at cell 587 into 51 ``aclk`` flops,
 which end at ``scan_out[2]``.
 
-.. list-table:: Chains of route-13
+.. list-table:: Chains of route-14
    :header-rows: 1
 
    * - Chain
@@ -356,17 +357,20 @@ the routed database). It fails when any of these does not hold:
 
 A chain may end in ``line_clk``. Group 0 lies in the west column, which is
 fenced for global placement and holds almost only ``line_clk`` flops. In
-route-13 chain 1 ends there, and chain 0 ends on three ``core_clk`` flops
+route-14 chain 1 ends there, and chain 0 ends on three ``core_clk`` flops
 behind a lockup latch.
 
 Results
 -------
 
-Route-13 after its timing ECO round has 5,099 scan flops and ten idle
-registers, one per SRAM (the ``idle_q`` of each wrapper), kept off the chains.
-``make check-scan`` passed on its final database and description.
+Route-14 has 5,099 scan flops and ten idle registers, one per SRAM (the
+``idle_q`` of each wrapper), kept off the chains. In its ``make signoff``,
+``make check-scan`` failed on one check, because the description gave a wrong
+total of scan flops (the ``flops`` record). The fault was in the stitching
+step and is fixed in commit 6d78acc, and the chains were not affected. With
+that record set to 5,099, all seven checks pass on route-14's final database.
 
-.. list-table:: Shift groups of route-13
+.. list-table:: Shift groups of route-14
    :header-rows: 1
 
    * - Group
@@ -401,9 +405,9 @@ clock gates were cloned: the gate of ingress FIFO entry 31 for 13 registers of
 group 0, and the head register gate of queue manager list 3 for 3 registers of
 group 3.
 
-In the sign-off of route-13, setup in ``shift`` and ``capture`` is met at slow
-(+0.401 ns), and so are the test-mode port budgets. Hold is not met in either
-test mode, by up to 0.097 ns at fast on 76 endpoints and 0.059 ns at slow on 2.
+In the sign-off of route-14, setup in ``shift`` and ``capture`` is met at slow
+(+0.219 ns), and so are the test-mode port budgets. Hold is met in both test
+modes at every corner (worst +0.037 ns, at typical).
 
 Shift simulation
 ----------------
@@ -421,11 +425,9 @@ measured up to 17 cycles short behind the clock tree. This is a zero-delay
 check of connection and order, and leaves hold and lockup timing to static
 timing.
 
-On route-13's final database (``base_eco``, 5,099 scan flops), ``make
-check-scan`` and ``make scan-shift`` pass, and every chain shifted its
-described length (639, 636, 637, 638, 637, 638, 637 and 637 flops). The
-sign-off's own gate-level run of ``test=shift`` on that netlist fails for a
-fault of the simulator build that it uses, which ``signoff/pending``
-describes. There chains 0 to 3 never repeat ``scan_in``, while the same build
-with ``-fno-dfg`` passes with the described lengths. ``make scan-shift``
-therefore stands in for it.
+On route-14's final database (``base_eco``, 5,099 scan flops), ``make
+scan-shift`` passes with the description's flop count set to 5,099, and every
+chain shifted its described length (639, 636, 637, 638, 637, 638, 637 and 637
+flops, a spread of 0.47%). It did not run inside route-14's ``make signoff``,
+which stopped at the failed ``make check-scan``. The sign-off's own gate-level
+run of ``test=shift`` on the final netlist passes from all four start states.
