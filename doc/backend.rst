@@ -328,19 +328,26 @@ the chains are filled (56,132.5 to 107,092.5 ns of ``make scan-shift``).
 Known problems
 --------------
 
-The figures are those of route-13 after its ECO round (run record
-"Global-route reserves and route-13").
+The figures are those of route-14 after its ECO round (run record "Weak
+drivers, the ECO script and route-14").
 
-* The spine between the SRAM columns (57.5 µm) has no derivation from the
-  nets that cross it vertically, and it is full. Nets between the band and
-  channel A that start in the spine go round through the west column, for
-  example ``u_lookup.addr_load`` (2,145 µm of wire in a 484 µm box), which
-  gives the worst ``func`` setup path (−3.221 ns) and most slew and
-  capacitance misses.
-* The ECO round repairs hold in every mode at slow and fast on the sign-off's
-  parasitics of its start, but the incremental route and its antenna rounds
-  change the wires afterwards, and sign-off still finds −0.122 ns at fast and
-  −0.059 ns at slow.
+* The SRAM rows leave only the two columns, the spine and TopMetal1 for
+  upright wires, and the 833 nets that cross rows M and L0 need more than
+  they give (floorplan document, "Spine and vertical crossings"). Global
+  routing takes some of them round, up to 3,145 µm of wire in a 455 µm box
+  (``u_lookup.u_way0.wdata[41]``). The ECO round buffers the drivers of such
+  nets, which met all but one setup path, but the wires stay long.
+* The one setup miss (−0.184 ns) is the scan path from the lockup latch
+  ``u_scan_lockup_2_1`` in channel A to ``u_clock_reset.u_axi_sync.stage[0]``
+  in the band, timed in ``func``. The latch stands beside the launching flop
+  and drives 300 fF, and the ECO round's 1.5 ns threshold for drive buffers
+  left it out. The lockup latches drove up to 0.27 pF on the release
+  database too.
+* 69 pins are over the slew limit at slow and 23 over the capacitance limit,
+  on drivers under the buffering threshold at the flow's extraction and on
+  SRAM input nets, which the ECO round's repair leaves alone. A lower
+  threshold and ``repair_design`` on the SRAM inputs were started as
+  route-15, which was stopped unjudged in its ECO round's antenna repair.
 * The final report's comparison of extracted and global-route slack takes
   the worst endpoints of each path group, not of the whole design, and its
   global-route slacks on scan and recovery paths are not credible, so the
@@ -348,12 +355,5 @@ The figures are those of route-13 after its ECO round (run record
 * The floorplan's global-route reserves (Metal3 0.5, Metal5 and TopMetal1
   0.15) left overflow in every trial, so global routing runs with route-10's
   (0.2, 0.0 and 0.0).
-* The SRAM clock advance after the tree is 1.22 to 1.38 ns at slow, under
-  1.3 ns for banks 0 and 1 and the copy list.
-* The scan step's ordering of synchronizer first stages failed on one
-  placement without an east column (r13b). It needs a fix, which is not in
-  yet, because any change to the scan step would change route-13's placement.
-* On the release database the lockup latches (``sg13g2_dllrq_1``) drove
-  wires of up to 0.27 pF, with slews of 1.5 to 1.7 ns at slow, because they
-  stand beside the launching flop rather than the capturing one. This was not
-  checked again on route-13.
+* The SRAM clock advance after the tree is 1.222 to 1.386 ns at slow. Banks
+  0 and 1, the copy list and way 2 get up to 0.08 ns less than 1.3 ns.

@@ -1,7 +1,7 @@
 # Whole sign-off: every result rebuilt from the checkout to GDS, the timing
 # ECO, the signoff command on both power variants, and the project's own
-# scripts, all on the ECO round's database. The shift IR map comes from
-# make shift-ir, since the command's own shift workload can't run.
+# scripts, all on the ECO round's database. make shift-ir stays as the
+# project's own estimate of the shift IR beside the command's.
 SIGNOFF_OUT := $(BUILD)/signoff
 FINAL_ODB := $(ECO_RESULTS)/6_final.odb
 

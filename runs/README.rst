@@ -5,8 +5,8 @@ Each run that decided something has a record of its own in this folder:
 "Grid trial on the ten SRAM wrappers", "Cell count and the recycling depth",
 "Global placement of the full design", "The placement checks on bad inputs", "Clock tree runs",
 "Global routing runs", "West column fence and channel ends", "Memory
-groups by channel", "Floorplans at 56%" and "Global-route reserves and
-route-13" for the flow,
+groups by channel", "Floorplans at 56%", "Global-route reserves and
+route-13" and "Weak drivers, the ECO script and route-14" for the flow,
 and "Function checks" for the sign-off's function checks.
 
 Up to place-5, timing is at the slow corner with 5% OCV and the flow's SDC,
@@ -306,6 +306,30 @@ Area is the standard-cell area without the SRAMs.
      - 0
      - 0 (router and ECO round); sign-off drc pass
      - 599,226
+   * - fb-spine
+     - global route (stopped)
+     - not judged
+     -
+     -
+     - 0 after 31 extra iterations (4,084,927 µm)
+     - not run
+     -
+   * - eco-4
+     - ECO round on route-13 (script of acf4b51), sign-off timing
+     - −4.871 (``func``, sign-off)
+     - −7.77 (``func``, sign-off)
+     - +0.040 (sign-off)
+     - 0
+     - not run
+     -
+   * - route-14
+     - GDS, ECO round, sign-off (clean ``make signoff`` of 6636cf4)
+     - −0.184 (``func``, sign-off)
+     - −0.18 (``func``, sign-off)
+     - +0.037 (sign-off, every mode and corner)
+     - 0
+     - 0 (router and ECO round); sign-off drc pass
+     - 608,303
 
 From cts-1 on, timing is per mode from the mode's own SDC with propagated
 clocks and placement parasitics, setup at slow and hold at fast, and the area
@@ -326,9 +350,11 @@ electrical failed only in items on the pending list.
 
 Runs fp1 to fp5 used the 56% outline, 1,915.20 by 1,195.74 µm, and every
 other run the outline of 2,016.00 by 1,260.00 µm. Route-13's figures are of
-its ECO round's database (run record "Global-route reserves and route-13"),
-and from route-13 on ``runs/signoff.csv`` holds its sign-off figures (the
-``--record`` run at commit c2f7ca4).
+its ECO round's database (run record "Global-route reserves and route-13").
+From route-14 on, ``runs/signoff.csv`` holds route-14's sign-off figures
+(the ``--record`` run at commit 6c455ff on the build of the clean ``make
+signoff`` of 6636cf4, run record "Weak drivers, the ECO script and
+route-14").
 
 The RTL changed between place-1, place-2 and place-3. Place-3 and place-4
 have the same netlist and differ in the band and channel heights, and place-5

@@ -1,17 +1,17 @@
 name,figure,value
 ipp-func,bench_rx_line_clocks_per_cell_x100,1325
 ipp-func,bench_tx_core_cycles_per_cell_x100,1800
-ipp-func,cell_area_um2,599226
+ipp-func,cell_area_um2,608303
 ipp-func,core_area_um2,2.46698e+06
 ipp-func,die_area_um2,2.54016e+06
 ipp-func,die_aspect_ratio,1.6
-ipp-func,excepted_endpoints,3146
+ipp-func,excepted_endpoints,3148
 ipp-func,exceptions,18
-ipp-func,hold_slack_ns,-0.121654
+ipp-func,hold_slack_ns,0.037387
 ipp-func,max_delays_ns,48.5734
 ipp-func,period_ns,8.5734
-ipp-func,power_mw,25.9491
-ipp-func,setup_slack_ns,-3.22072
+ipp-func,power_mw,26.24
+ipp-func,setup_slack_ns,-0.183785
 ipp-func,synth_cells,18720
-ipp-func,timed_endpoints,36957
-ipp-func,wire_length_um,2.87405e+06
+ipp-func,timed_endpoints,36958
+ipp-func,wire_length_um,2.94597e+06

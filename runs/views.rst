@@ -169,6 +169,42 @@ The fast hold slack of the lane input (0.456 ns) is the smallest figure, and it
 comes from the block's insertion delay on ``line_clk`` against a top register
 with an ideal clock.
 
+Route-14's views
+~~~~~~~~~~~~~~~~
+
+``make try-views`` ran again on the committed views of route-14 (commit
+6c455ff, written by the clean ``make signoff`` of 6636cf4; the LEF is the same
+as route-13's). Both corners routed clean and timed every port path:
+
+.. list-table:: Slack of the top paths (ns), route-14's views
+   :header-rows: 1
+
+   * - Path
+     - Setup, slow
+     - Hold, slow
+     - Setup, fast
+     - Hold, fast
+   * - top register to ``fab_grant``
+     - 7.420
+     - 3.401
+     - 8.026
+     - 1.577
+   * - top register to ``lane_data[0]``
+     - 11.319
+     - 1.310
+     - 12.030
+     - 0.490
+   * - ``fab_req`` to top register
+     - 8.966
+     - 2.231
+     - 8.849
+     - 0.903
+   * - ``fab_slice[0]`` to top register
+     - 8.619
+     - 2.617
+     - 8.688
+     - 1.074
+
 Bad inputs
 ----------
 
