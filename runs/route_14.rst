@@ -204,3 +204,10 @@ whose repair took detailed routing back to 12,479 violations; it was still
 converging after 40 minutes and was stopped, unjudged, so that the cores could
 go to a clean build of the release candidate. e5cca69 is backed out on main
 (2226381).
+
+A clean ``make signoff`` of a3816fa, the candidate for release 1.0
+(route-14's flow with the scan fix, the views, pending list and
+runs/signoff.csv of this record), was started at 8 threads. Its flow and ECO
+round repeated route-14: the same final reports before and after the ECO
+round, 186 drive buffers, the same nets touched in each mode and no DRC
+marker. It had not reached its sign-off when this record was written.
