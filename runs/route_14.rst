@@ -210,4 +210,19 @@ A clean ``make signoff`` of a3816fa, the candidate for release 1.0
 runs/signoff.csv of this record), was started at 8 threads. Its flow and ECO
 round repeated route-14: the same final reports before and after the ECO
 round, 186 drive buffers, the same nets touched in each mode and no DRC
-marker. It had not reached its sign-off when this record was written.
+marker. Once its views were built, ``signoff run signoff/ipp.toml
+--release`` ran on its build for both variants::
+
+   SIGNOFF FAIL ipp-func (not signed off): 27 passed; failed: slack, electrical, goals;
+   not applicable: lock, frozen, levels, faults
+   SIGNOFF FAIL ipp-shift (not signed off): 26 passed; failed: slack, electrical, goals,
+   record; not applicable: lock, frozen, levels, faults
+
+The views rebuilt from a3816fa equal the committed ones (rebuilt passes), and
+its figures equal route-14's (record passes for ``ipp-func``). The slack,
+electrical and goals items that fail are the pending ones, which the release
+bars do not accept. The shift variant's record check also failed, because
+runs/signoff.csv holds no row for ``ipp-shift`` yet: it needs one ``--record``
+run of that variant. The ``make signoff`` invocation itself had not finished
+its sign-off and scripts when the work was landed, and it was stopped, so
+release 1.0 is not made.

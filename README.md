@@ -90,9 +90,11 @@ Release 1.0 has not been made. It needs `make signoff` from a clean checkout
 of the release commit in one invocation, ending with every script passing.
 The clean run of 6636cf4 (route-14) ran to its end, but its scan check
 failed on the chain description, one of the hand-off files, whose flop count
-read 0 (fixed in 6d78acc). A clean run of a3816fa repeated route-14 through
-its ECO round and had not reached its sign-off when this was written (run
-record "Weak drivers, the ECO script and route-14"). The hand-off views (`make views`: GDS with metal
+read 0 (fixed in 6d78acc). A clean run of a3816fa repeated route-14, and
+`signoff run --release` on its build failed only on the open items (and,
+for the shift variant, on a missing `ipp-shift` row in `runs/signoff.csv`),
+but the invocation was stopped before its end (run record "Weak drivers, the
+ECO script and route-14"). The hand-off views (`make views`: GDS with metal
 fill, netlists with and without physical-only cells, LEF, Liberty at slow and
 fast for each mode, SPEF, SDC by mode and corner, chain description) and the
 integration notes (`doc/integration.rst`) are in place; the committed LEF and
