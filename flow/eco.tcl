@@ -6,6 +6,8 @@ set step $::env(IPP_ECO_STEP)
 set working $::env(RESULTS_DIR)/6_0_eco.odb
 if { $step eq "prepare" } {
   read_db $::env(IPP_ECO_SOURCE)/6_final.odb
+} elseif { $step eq "electrical" } {
+  read_db $::env(RESULTS_DIR)/6_1_fill.odb
 } else {
   read_db $working
 }
@@ -213,9 +215,7 @@ if { $step eq "prepare" } {
 # Detailed route, antennas and fill
 # The repair steps leave the nets that they changed without wires and with
 # new guides. Any violation that the router leaves stops the round.
-if { $step eq "route" } {
-  route_changed_nets 5_route_drc.rpt 6_0_eco_antennas.log
-
+proc write_filled { } {
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose
@@ -224,6 +224,11 @@ if { $step eq "route" } {
   read_sdc $::env(IPP_SDC)
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
   orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+}
+
+if { $step eq "route" } {
+  route_changed_nets 5_route_drc.rpt 6_0_eco_antennas.log
+  write_filled
   exit
 }
 
@@ -232,9 +237,12 @@ if { $step eq "route" } {
 # that an earlier mode's repair made has none and counts as an ideal wire,
 # slightly pessimistic for hold. Estimating those first leaves the resizer
 # with mixed parasitics, which repair_design refuses (EST-0104).
-proc load_mode { mode } {
+proc load_mode { mode { parasitics "" } } {
+  if { $parasitics eq "" } {
+    set parasitics $::env(IPP_ECO_PARASITICS)
+  }
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner [lindex [glob $::env(IPP_ECO_PARASITICS)/${corner}_*.spef] 0]
+    read_spef -corner $corner [lindex [glob $parasitics/${corner}_*.spef] 0]
   }
   cd $::env(IPP_ROOT)
   set ::clock_tree_built 1
@@ -247,6 +255,201 @@ proc report_mode { mode when } {
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
   report_tns -digits 3
+}
+
+# Electrical fix on the routed round
+# The repair steps read the sign-off's extraction of the round's start, where
+# the nets that they make count as ideal wires. On route-14 the fanout
+# buffers of repair_design then drove up to 425 fF of routed wire at slow;
+# registers, whose resizes the round undoes, kept nets of up to 478 fF (the
+# lockup latch u_scan_lockup_2_1 drove 300 fF with 1.9 ns of slew into the one
+# setup miss); and the SRAM nets, which the repair leaves alone, had 42 input
+# pins over the macros' 0.595 ns slew limit and 10 outputs over their 64 fF
+# load limit. This step reads the sign-off's extraction of the routed round
+# at slow, where all of these are largest, and buffers each net within 5% of
+# a limit: a buf_8 beside a standard-cell driver, a buf_4 beside an SRAM
+# output, and a buf_4 beside the pins of each SRAM whose inputs on the net
+# slew too much. Only these nets are routed again, so the others keep the
+# extraction that the step read.
+# The limits are the tightest in the slow views: the standard cells' defaults
+# and the macros' pin limits.
+proc liberty_limit { file attribute } {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set limit ""
+  foreach {- value} [regexp -all -inline "${attribute}\\s*:\\s*\"?(\[0-9.\]+)" $text] {
+    if { $limit eq "" || $value < $limit } {
+      set limit $value
+    }
+  }
+  if { $limit eq "" } {
+    utl::error FLW 976 "No $attribute in $file"
+  }
+  return $limit
+}
+
+# Load limits of the standard cells: a cell's own max_capacitance where its
+# view gives one (sizes 2 and up), the library's default elsewhere
+proc cell_cap_limits { file } {
+  set limits [dict create]
+  set cell ""
+  set handle [open $file]
+  while { [gets $handle line] >= 0 } {
+    if { [regexp {^\s*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $line -> name] } {
+      set cell $name
+    } elseif { $cell ne "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.]+)} $line -> value] } {
+      if { ![dict exists $limits $cell] || $value < [dict get $limits $cell] } {
+        dict set limits $cell $value
+      }
+    }
+  }
+  close $handle
+  return $limits
+}
+
+# Where a buffer beside an SRAM pin goes: just outside the macro's edge that
+# is nearest to the pins' centre.
+proc outside_macro { inst x y } {
+  set box [$inst getBBox]
+  set gap [expr { 2.0 * [[ord::get_db_block] getDbUnitsPerMicron] }]
+  set edges [list \
+    [list [expr { $x - [$box xMin] }] [expr { [$box xMin] - $gap }] $y] \
+    [list [expr { [$box xMax] - $x }] [expr { [$box xMax] + $gap }] $y] \
+    [list [expr { $y - [$box yMin] }] $x [expr { [$box yMin] - $gap }]] \
+    [list [expr { [$box yMax] - $y }] $x [expr { [$box yMax] + $gap }]]]
+  lassign [lindex [lsort -real -index 0 $edges] 0] - bx by
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr { $bx / double($dbu) }] [expr { $by / double($dbu) }]]
+}
+
+if { $step eq "electrical" } {
+  load_mode func $::env(IPP_ECO_ROUTED_PARASITICS)
+  report_mode func "before the electrical fix"
+  set scene [sta::find_scene slow]
+  set std_lib [lindex $::env(SLOW_LIB_FILES) 0]
+  set std_slew [expr { 0.95 * [liberty_limit $std_lib default_max_transition] }]
+  set std_cap [liberty_limit $std_lib default_max_capacitance]
+  set cell_caps [cell_cap_limits $std_lib]
+  set macro_slew ""
+  set macro_cap ""
+  foreach file $::env(ADDITIONAL_SLOW_LIBS) {
+    foreach {var attribute} {macro_slew max_transition macro_cap max_capacitance} {
+      set limit [liberty_limit $file $attribute]
+      if { [set $var] eq "" || $limit < [set $var] } {
+        set $var $limit
+      }
+    }
+  }
+  set macro_slew [expr { 0.95 * $macro_slew }]
+  set macro_cap [expr { 0.95e-12 * $macro_cap }]
+  utl::report [format "IPP electrical thresholds: cells %.3f ns and 95%% of their load limit (%.0f fF by default); SRAM inputs %.3f ns, outputs %.1f fF" \
+    $std_slew [expr { 0.95e3 * $std_cap }] $macro_slew [expr { $macro_cap * 1e15 }]]
+
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  remove_fillers
+  set before [net_signatures $block]
+  global_route -start_incremental
+  set driver_fixes {}
+  set sram_fixes {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if { [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0 } {
+      continue
+    }
+    set driver ""
+    set clocked 0
+    set sram_loads [dict create]
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      } elseif { [[$iterm getMTerm] getSigType] eq "CLOCK" } {
+        set clocked 1
+      } elseif { [[[$iterm getInst] getMaster] isBlock] } {
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if { $pin ne "" && [get_property $pin slew_max] > $macro_slew } {
+          dict lappend sram_loads [[$iterm getInst] getName] $iterm
+        }
+      }
+    }
+    if { $driver eq "" || $clocked } {
+      continue
+    }
+    set inst [$driver getInst]
+    if { [regexp {^(clkbuf|delaybuf|clkload|u_test_clock_mux)} [$inst getName]] } {
+      continue
+    }
+    set sta_net [get_nets -quiet $name]
+    if { $sta_net eq "" } {
+      continue
+    }
+    set cap [$sta_net capacitance $scene max]
+    if { [[$inst getMaster] isBlock] } {
+      if { $cap > $macro_cap } {
+        lassign [$driver getAvgXY] - x y
+        lappend driver_fixes [list $name [$inst getName] sg13g2_buf_4 [outside_macro $inst $x $y] \
+          [format "%.1f fF" [expr { $cap * 1e15 }]]]
+      }
+    } else {
+      set slew 0.0
+      foreach pin [get_pins -quiet -of_objects $sta_net] {
+        set slew [expr { max($slew, [get_property $pin slew_max]) }]
+      }
+      set master [[$inst getMaster] getName]
+      set cap_limit [expr { 0.95e-12 * ([dict exists $cell_caps $master] ? [dict get $cell_caps $master] : $std_cap) }]
+      if { $slew > $std_slew || $cap > $cap_limit } {
+        set location [$inst getLocation]
+        lappend driver_fixes [list $name [$inst getName] sg13g2_buf_8 \
+          [list [expr { [lindex $location 0] / double($dbu) }] [expr { [lindex $location 1] / double($dbu) }]] \
+          [format "%.2f ns, %.0f fF" $slew [expr { $cap * 1e15 }]]]
+      }
+    }
+    dict for {macro iterms} $sram_loads {
+      set sx 0.0
+      set sy 0.0
+      set pins {}
+      foreach iterm $iterms {
+        lassign [$iterm getAvgXY] - x y
+        set sx [expr { $sx + $x }]
+        set sy [expr { $sy + $y }]
+        lappend pins "$macro/[[$iterm getMTerm] getName]"
+      }
+      set count [llength $iterms]
+      lappend sram_fixes [list $name $pins \
+        [outside_macro [$block findInst $macro] [expr { $sx / $count }] [expr { $sy / $count }]]]
+    }
+  }
+
+  # Loads first: a driver's buffer then takes the net with the SRAM's buffer
+  # on it.
+  set count 0
+  foreach fix $sram_fixes {
+    lassign $fix name pins location
+    set loads {}
+    foreach pin $pins {
+      lappend loads [get_pins $pin]
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $name -load_pins $loads -location $location \
+      -buffer_name eco_sram_$count -net_name eco_sram_net_$count
+    utl::report "IPP SRAM input buffer on $name ([join $pins {, }])"
+    incr count
+  }
+  foreach fix $driver_fixes {
+    lassign $fix name driver cell location why
+    insert_buffer -buffer_cell $cell -net $name -location $location \
+      -buffer_name eco_elec_$count -net_name eco_elec_net_$count
+    utl::report "IPP drive buffer on $name (driver $driver, $why)"
+    incr count
+  }
+  utl::info FLW 975 "Electrical fix: [llength $sram_fixes] SRAM input groups and [llength $driver_fixes] drivers buffered"
+  place_and_release $block $masters $before "Electrical fix"
+  global_route -end_incremental
+  route_changed_nets 6_0_eco_electrical_drc.rpt 6_0_eco_electrical_antennas.log
+  write_filled
+  exit
 }
 
 set mode $::env(IPP_MODE)

@@ -154,7 +154,9 @@ $(FLOW_STAMPS)/final_reported: $(FLOW_RESULTS)/6_final.gds $(FINAL_REPORT_INPUTS
 # $(FLOW_VARIANT)_eco, which is the one signed off and handed over. Each mode
 # is repaired in a session of its own, with its own SDC and the sign-off's
 # parasitics of the round's start, and every mode is checked again once all
-# are repaired. The round ends on the kit's DRC of its GDS.
+# are repaired. Once routed, the round buffers the nets that the sign-off's
+# extraction of that result puts near a slew or load limit, and ends on the
+# kit's DRC of its GDS.
 # The sign-off reads its database through build/, so the round stops unless
 # BUILD is that folder.
 ECO_VARIANT := $(FLOW_VARIANT)_eco
@@ -173,7 +175,7 @@ eco: $(ECO_RESULTS)/6_final.gds
 $(ECO_RESULTS)/6_final.gds: $(FLOW_STAMPS)/final_reported $(ECO_INPUTS)
 	@test "$(realpath $(BUILD))" = "$(realpath build)" || \
 		{ echo "eco: the sign-off reads build/, which is not $(BUILD)"; exit 1; }
-	rm -rf $(ECO_RESULTS) $(ECO_PARASITICS)
+	rm -rf $(ECO_RESULTS) $(ECO_PARASITICS) $(ECO_PARASITICS)-routed
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/ipp_power_sources.toml $(FLOW_RESULTS)/ipp_scan.txt $(ECO_RESULTS)/
 	$(ECO_STEP) RUN_LOG_NAME_STEM=6_0_eco_prepare IPP_ECO_STEP=prepare IPP_ECO_SOURCE=$(FLOW_RESULTS)
@@ -185,6 +187,10 @@ $(ECO_RESULTS)/6_final.gds: $(FLOW_STAMPS)/final_reported $(ECO_INPUTS)
 		$(ECO_STEP) RUN_LOG_NAME_STEM=6_0_eco_check_$$mode IPP_ECO_STEP=check IPP_MODE=$$mode || exit 1; \
 	done
 	$(ECO_STEP) RUN_LOG_NAME_STEM=6_0_eco_route IPP_ECO_STEP=route
+	cp $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.odb
+	signoff run signoff/ipp.toml -D flow=$(ECO_VARIANT) --only parasitics -j $(NUM_CORES) --out $(ECO_PARASITICS)-routed
+	$(ECO_STEP) RUN_LOG_NAME_STEM=6_0_eco_electrical IPP_ECO_STEP=electrical \
+		IPP_ECO_ROUTED_PARASITICS=$(ECO_PARASITICS)-routed/parasitics
 	$(ECO_ORFS) do-6_report do-gds
 	scripts/eco_drc.sh $(ECO_RESULTS)/6_final.gds $(ECO_REPORTS)/6_final_drc.lyrdb $(NUM_CORES)
 	$(call stage_report,6_final,$(ECO_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final.spef,$(ECO_ORFS))
