@@ -215,13 +215,19 @@ if { $step eq "prepare" } {
 # Detailed route, antennas and fill
 # The repair steps leave the nets that they changed without wires and with
 # new guides. Any violation that the router leaves stops the round.
-proc write_filled { } {
+# The database and the flow's SDC, which the round's last steps read. A
+# session that has read a mode's SDC must not write it: read_sdc adds to the
+# constraints that it holds, and ORFS's final report crashed in its power
+# analysis on the written mixture.
+proc write_filled { { sdc_read 0 } } {
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose
-  cd $::env(IPP_ROOT)
-  set ::clock_tree_built 1
-  read_sdc $::env(IPP_SDC)
+  if { !$sdc_read } {
+    cd $::env(IPP_ROOT)
+    set ::clock_tree_built 1
+    read_sdc $::env(IPP_SDC)
+  }
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
   orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 }
@@ -237,12 +243,9 @@ if { $step eq "route" } {
 # that an earlier mode's repair made has none and counts as an ideal wire,
 # slightly pessimistic for hold. Estimating those first leaves the resizer
 # with mixed parasitics, which repair_design refuses (EST-0104).
-proc load_mode { mode { parasitics "" } } {
-  if { $parasitics eq "" } {
-    set parasitics $::env(IPP_ECO_PARASITICS)
-  }
+proc load_mode { mode } {
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner [lindex [glob $parasitics/${corner}_*.spef] 0]
+    read_spef -corner $corner [lindex [glob $::env(IPP_ECO_PARASITICS)/${corner}_*.spef] 0]
   }
   cd $::env(IPP_ROOT)
   set ::clock_tree_built 1
@@ -324,8 +327,16 @@ proc outside_macro { inst x y } {
 }
 
 if { $step eq "electrical" } {
-  load_mode func $::env(IPP_ECO_ROUTED_PARASITICS)
-  report_mode func "before the electrical fix"
+  # The flow's SDC leaves scan_en and test_mode free, so the nets that a mode
+  # holds constant have their slews too.
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner [lindex [glob $::env(IPP_ECO_ROUTED_PARASITICS)/${corner}_*.spef] 0]
+  }
+  cd $::env(IPP_ROOT)
+  set ::clock_tree_built 1
+  read_sdc $::env(IPP_SDC)
+  set_propagated_clock [all_clocks]
+  report_mode flow "before the electrical fix"
   set scene [sta::find_scene slow]
   set std_lib [lindex $::env(SLOW_LIB_FILES) 0]
   set std_slew [expr { 0.95 * [liberty_limit $std_lib default_max_transition] }]
@@ -448,7 +459,7 @@ if { $step eq "electrical" } {
   place_and_release $block $masters $before "Electrical fix"
   global_route -end_incremental
   route_changed_nets 6_0_eco_electrical_drc.rpt 6_0_eco_electrical_antennas.log
-  write_filled
+  write_filled 1
   exit
 }
 
