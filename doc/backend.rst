@@ -293,23 +293,43 @@ Timing ECO
 
 ``make eco`` runs ``flow/eco.tcl`` on the final database of the variant, and
 ``make signoff`` signs off and hands over the ECO round's database (variant
-``base_eco``). The round reads the flow's SDC and the final SPEF at each
-corner and removes the fillers. It then makes these changes:
+``base_eco``). Each step of the round is an OpenROAD session of its own:
 
-* It renames the nets and buffers that the tree builder named after the port
-  bits ``scan_clk[1]`` and ``scan_clk[2]`` (``clknet_0_scan_clk[1]`` becomes
-  ``clknet_0_scan_clk_1``). The netlist writer declared them as buses, and
-  the sign-off's parasitics and power runs could not match them to the SPEF.
-* It gives the next drive strength to every tree buffer whose loads see more
-  than 0.21 ns of slew at slow, which is about the sign-off's 150 ps clock-pin
-  limit at the typical corner. The routed wires are longer than the tree
-  builder's estimate.
-* It runs ``repair_design`` and then ``repair_timing`` for setup and hold.
-
-Only new and resized cells may move during legalization. The nets whose pins
-changed or moved are ripped up and routed again incrementally, antennas are
-repaired, the rows are filled, and ORFS's final report and GDS steps then run
-in the ECO variant.
+1. Prepare. The round renames the nets and buffers that the tree builder
+   named after the port bits ``scan_clk[1]`` and ``scan_clk[2]``
+   (``clknet_0_scan_clk[1]`` becomes ``clknet_0_scan_clk_1``), since the
+   netlist writer declared them as buses and the sign-off's parasitics and
+   power runs could not match them. It sets a 3.28 µm TopMetal1 grid for new
+   wires (the kit's 2.28 µm tracks let the router put a wire between two
+   others, which the kit's DRC flags as TM1.b), removes the fillers, and
+   puts a ``sg13g2_buf_8`` beside every signal driver whose output slews over
+   1.5 ns at slow on the flow's final SPEF. These are the drivers of nets
+   that global routing took round a full region; the cells have no stronger
+   size. The new nets are routed in this step.
+2. The sign-off extracts the parasitics of that database.
+3. Repair, one session a mode (``func``, ``shift``, ``capture``), with the
+   mode's own SDC and those parasitics at slow and fast: ``repair_design``
+   (``func`` only), setup repair with the registers held, then hold repair.
+   The clock tree and its sinks keep their places, so registers keep their
+   size. SRAM input nets are held, since their hold is met by the clock
+   advance.
+4. Check: each mode is timed again once all are repaired.
+5. Route: the nets whose pins changed or moved are routed again with antenna
+   repair; any violation that the router leaves stops the round. The rows
+   are filled.
+6. Electrical fix. The sign-off extracts the routed result, and the step
+   buffers every net within 5% of a limit at slow there: a ``sg13g2_buf_8``
+   beside a standard-cell driver over 2.38 ns of slew or 95% of its cell's
+   load limit, a ``sg13g2_buf_4`` beside an SRAM output over 60.8 fF (the
+   macros' limit is 64 fF), and a ``sg13g2_buf_4`` outside the macro's edge
+   beside the pins of each SRAM whose inputs on the net slew over 0.565 ns
+   (the macros' limit is 0.595 ns at slow, 0.476 at typical). The steps
+   before it cannot see these: repair reads the extraction of the round's
+   start, where the nets that it makes count as ideal wires, the registers'
+   resizes are undone, and the SRAM nets are held. Only the buffered nets are
+   routed again, so every other net keeps the extraction that the step read.
+7. ORFS's final report and GDS steps run in the ECO variant, and the kit's
+   metal DRC runs on the GDS; a marker stops the round.
 
 Power windows
 -------------
@@ -328,26 +348,19 @@ the chains are filled (56,132.5 to 107,092.5 ns of ``make scan-shift``).
 Known problems
 --------------
 
-The figures are those of route-14 after its ECO round (run record "Weak
-drivers, the ECO script and route-14").
+The figures are those of trial eco-5, route-14's routed round with the
+electrical step (run record "The electrical step and release 1.0").
 
 * The SRAM rows leave only the two columns, the spine and TopMetal1 for
   upright wires, and the 833 nets that cross rows M and L0 need more than
   they give (floorplan document, "Spine and vertical crossings"). Global
   routing takes some of them round, up to 3,145 µm of wire in a 455 µm box
   (``u_lookup.u_way0.wdata[41]``). The ECO round buffers the drivers of such
-  nets, which met all but one setup path, but the wires stay long.
-* The one setup miss (−0.184 ns) is the scan path from the lockup latch
-  ``u_scan_lockup_2_1`` in channel A to ``u_clock_reset.u_axi_sync.stage[0]``
-  in the band, timed in ``func``. The latch stands beside the launching flop
-  and drives 300 fF, and the ECO round's 1.5 ns threshold for drive buffers
-  left it out. The lockup latches drove up to 0.27 pF on the release
-  database too.
-* 69 pins are over the slew limit at slow and 23 over the capacitance limit,
-  on drivers under the buffering threshold at the flow's extraction and on
-  SRAM input nets, which the ECO round's repair leaves alone. A lower
-  threshold and ``repair_design`` on the SRAM inputs were started as
-  route-15, which was stopped unjudged in its ECO round's antenna repair.
+  nets, so timing and the slew and load limits are met, but the wires stay
+  long and cost power.
+* The electrical step buffers what the sign-off's extraction puts within 5%
+  of a limit. Its margins are small: the worst SRAM input slews 0.573 ns at
+  slow against 0.595, and the worst SRAM output drives 59.3 fF against 64.
 * The final report's comparison of extracted and global-route slack takes
   the worst endpoints of each path group, not of the whole design, and its
   global-route slacks on scan and recovery paths are not credible, so the

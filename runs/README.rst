@@ -6,7 +6,8 @@ Each run that decided something has a record of its own in this folder:
 "Global placement of the full design", "The placement checks on bad inputs", "Clock tree runs",
 "Global routing runs", "West column fence and channel ends", "Memory
 groups by channel", "Floorplans at 56%", "Global-route reserves and
-route-13" and "Weak drivers, the ECO script and route-14" for the flow,
+route-13", "Weak drivers, the ECO script and route-14" and "The electrical
+step and release 1.0" for the flow,
 and "Function checks" for the sign-off's function checks.
 
 Up to place-5, timing is at the slow corner with 5% OCV and the flow's SDC,
@@ -330,6 +331,31 @@ Area is the standard-cell area without the SRAMs.
      - 0
      - 0 (router and ECO round); sign-off drc pass
      - 608,303
+   * - eco-5a
+     - electrical step on route-14's routed round (stopped in routing)
+     - not judged
+     -
+     -
+     - 0
+     - not run
+     -
+   * - eco-5b
+     - electrical step on route-14's routed round, sign-off timing; final
+       report crashed
+     - +0.087 (``func``, sign-off)
+     - 0
+     - +0.034 (sign-off)
+     - 0
+     - not run
+     -
+   * - eco-5
+     - electrical step on route-14's routed round, GDS, views, sign-off
+     - +0.087 (``func``, sign-off)
+     - 0
+     - +0.034 (sign-off, every mode and corner)
+     - 0
+     - 0 (router and ECO round)
+     - 609,729
 
 From cts-1 on, timing is per mode from the mode's own SDC with propagated
 clocks and placement parasitics, setup at slow and hold at fast, and the area

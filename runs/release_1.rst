@@ -1,0 +1,101 @@
+The electrical step and release 1.0
+====================================
+
+Route-14 left one setup miss and 69 slew and 23 load misses at slow (run
+record "Weak drivers, the ECO script and route-14"). This record gives the
+step that the ECO round gained for them (0d3e38e and 883f12a), its trials on
+route-14's routed round, and the release run of the round with it.
+
+Where route-14's misses came from
+---------------------------------
+
+The sign-off's extraction of the round's start (``ipp-eco-parasitics``) and
+of route-14's final database were compared net by net for every pin that the
+sign-off reported over a limit (``make signoff`` of a3816fa, ``--release``
+run). Three causes account for all of them:
+
+* Nets that the round's ``repair_design`` made. Its fanout buffers
+  (``fanout17605`` and four more) had no parasitics in the repair session,
+  which counts such nets as ideal wires, and once routed they drove 313 to
+  425 fF at slow.
+* Registers. ``repair_design`` fixed the 451 fF net of
+  ``u_multicast.u_copy_list.rdata_q[32]`` by resizing the register, and the
+  round undoes every register resize, since the tree and its sinks stay in
+  place. The net was 467 fF at sign-off. The lockup latch
+  ``u_scan_lockup_2_1`` (300 fF, 1.9 ns of slew into the one setup miss) is
+  the same case.
+* SRAM nets, which the repair holds. 42 SRAM input pins were over the
+  macros' 0.595 ns slew limit at slow, and 10 SRAM outputs over their 64 fF
+  load limit.
+
+None of these changes much once routed: the nets that the round routes
+again are the only ones whose extraction moves. So the new step reads the
+sign-off's extraction of the routed round and buffers what is within 5% of a
+limit there (doc/backend.rst, "Timing ECO", step 6).
+
+Trials on route-14's routed round
+---------------------------------
+
+Each trial ran the new step on a copy of the routed round of the clean build
+of a3816fa (``6_1_fill.odb``, identical to route-14's), at 8 threads, then
+the sign-off's ``parasitics``, ``slack``, ``clocks`` and ``electrical``
+checks on the result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Selection
+     - Buffers
+     - Outcome
+   * - eco-5a
+     - load limit 285 fF for every cell
+     - 49 SRAM input groups, 77 drivers
+     - stopped in routing: the 45 drivers that eco-5b leaves out were over
+       285 fF but under 95% of their own cells' limits (0.6 to 4.8 pF for
+       sizes 2 and up), such as placement buffers (``place12799``, a
+       ``buf_4``) and the scan-enable tree, and needed no buffer
+   * - eco-5b
+     - each cell's own load limit; ``func``'s SDC
+     - 49 SRAM input groups, 18 cell drivers, 14 SRAM outputs
+     - slack, clocks and electrical clean; ORFS's final report then crashed
+       (signal 11 in the power analysis) on the SDC that the step wrote,
+       which held ``func``'s constraints and the flow's together
+   * - eco-5
+     - as eco-5b, with the flow's SDC only
+     - the same 81 buffers
+     - the same sign-off figures as eco-5b; final report, GDS and the kit's
+       DRC of the round pass
+
+The sign-off's figures of eco-5 (``signoff run --only
+parasitics,slack,clocks,electrical``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-14
+     - eco-5
+   * - ``func`` setup, slow / typical / fast
+     - −0.184 / +1.159 / +2.010 ns
+     - +0.087 / +1.918 / +2.416 ns
+   * - ``shift`` and ``capture`` setup, slow
+     - +0.219 ns
+     - +0.239 ns
+   * - Hold, every mode and corner
+     - +0.037 ns
+     - +0.034 ns (``shift``, typical)
+   * - Slew over the limit, slow / typical / fast
+     - 69 / 5 / 2 pins
+     - none; worst 0.573 ns against 0.595 at an SRAM input at slow
+   * - Load over the limit, slow / typical / fast
+     - 23 / 11 / 5 pins
+     - none; worst 59.3 fF against 64 at an SRAM output at slow
+   * - Clock-pin slew, port skew
+     - 53 ps; 0.411 ns (``func``, ``core_clk``) and 0.403 ns (test modes)
+     - 53 ps; 0.416 ns (``func``, ``core_clk``) and 0.405 ns (test modes,
+       ``scan_clk2``)
+
+The worst ``func`` path at slow is now ``u_axi_regs.counter[9]`` bit 1 to
+bit 31 (+0.087 ns), a path that the buffers do not touch; the lockup latch
+path is +1.918 ns at typical and is no longer the worst at slow.
