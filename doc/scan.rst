@@ -92,7 +92,7 @@ bands (west to east in even bands, east to west in odd ones). Each domain's run
 is split in half between the group's two chains, and a chain changes domain at
 most twice. A domain of fewer than eight flops stays whole in one chain, to
 keep synchronizer stages off the segment ends, so the two chains of a group
-can differ by a few flops (three in group 0 of route-14).
+can differ by a few flops (three in group 0 of release 1.0).
 
 The order matters in ``func``, because the kit's scan flops check SCD whatever
 SCE holds, so the chain hops are timed there too. A hop from ``line_clk`` to
@@ -133,6 +133,14 @@ a rising edge therefore reaches the next flop half a period later, 20 ns at
 25 MHz, and the two trees may differ in latency by nearly that much before hold
 fails. Within one tree, chain hops are plain Q to SCD connections, and hold on
 them is repaired in the flow.
+
+A lockup latch is a ``dllrq_1`` and cannot drive a long wire. In route-14
+``u_scan_lockup_2_1`` drove 300 fF with 1.9 ns of slew, and its hop into
+``u_clock_reset.u_axi_sync.stage[0]`` was the one ``func`` setup miss
+(-0.184 ns). The electrical step of the ECO round now puts a ``sg13g2_buf_8``
+behind that latch, which takes its loads. The buffer is not in the chain
+description, which lists flops and latches only, and ``make check-scan``
+follows the hop through it.
 
 Constraints
 -----------
@@ -259,16 +267,19 @@ For example, ``cell 2 216 latch u_scan_lockup_2_0 line_clk`` says that the
 217th cell of chain 2 is a lockup latch clocked with ``line_clk``'s tree. A
 chain's length counts its flops only, since a lockup latch adds no shift cycle.
 
-The chains of route-14, the block after its timing ECO round as one ``make
-signoff`` builds it from a clean checkout of commit 6636cf4, are listed below.
-They match route-13's in length, domain order and latch position. Positions
+The chains of release 1.0, the block after its timing ECO round with the
+electrical step as one ``make signoff`` builds it from a clean checkout of
+commit 48341cd, are listed below. They were read from the description of the
+same database built first as trial eco-5. The ECO round changes no chain, and
+the description is identical to route-14's (with the flop count corrected as
+described under Results). Positions
 count every cell from ``scan_in``, latches included, starting at 0. Each
 lockup latch is clocked by the tree of the domain before it. For example, chain 2 starts with
 216 ``line_clk`` flops (cells 0 to 215), passes the latch at cell 216 into 370
 ``core_clk`` flops, and passes the latch at cell 587 into 51 ``aclk`` flops,
 which end at ``scan_out[2]``.
 
-.. list-table:: Chains of route-14
+.. list-table:: Chains of release 1.0
    :header-rows: 1
 
    * - Chain
@@ -357,20 +368,26 @@ the routed database). It fails when any of these does not hold:
 
 A chain may end in ``line_clk``. Group 0 lies in the west column, which is
 fenced for global placement and holds almost only ``line_clk`` flops. In
-route-14 chain 1 ends there, and chain 0 ends on three ``core_clk`` flops
+release 1.0 chain 1 ends there, and chain 0 ends on three ``core_clk`` flops
 behind a lockup latch.
 
 Results
 -------
 
-Route-14 has 5,099 scan flops and ten idle registers, one per SRAM (the
-``idle_q`` of each wrapper), kept off the chains. In its ``make signoff``,
-``make check-scan`` failed on one check, because the description gave a wrong
-total of scan flops (the ``flops`` record). The fault was in the stitching
-step and is fixed in commit 6d78acc, and the chains were not affected. With
-that record set to 5,099, all seven checks pass on route-14's final database.
+Release 1.0 has 5,099 scan flops and ten idle registers, one per SRAM (the
+``idle_q`` of each wrapper), kept off the chains. In route-14's ``make
+signoff``, ``make check-scan`` failed on one check, because the description
+gave a wrong total of scan flops (the ``flops`` record). The fault was in the
+stitching step and is fixed in commit 6d78acc, and the chains were not
+affected. The description of release 1.0 gives 5,099, and all seven checks
+pass on the final database of trial eco-5 (``SCAN_DB`` set to its
+``6_final.odb``) with that description unchanged::
 
-.. list-table:: Shift groups of route-14
+   chain lengths: 639 636 637 638 637 638 637 637
+   lockup latches: 5
+   7 passed, 0 failed
+
+.. list-table:: Shift groups of release 1.0
    :header-rows: 1
 
    * - Group
@@ -405,9 +422,11 @@ clock gates were cloned: the gate of ingress FIFO entry 31 for 13 registers of
 group 0, and the head register gate of queue manager list 3 for 3 registers of
 group 3.
 
-In the sign-off of route-14, setup in ``shift`` and ``capture`` is met at slow
-(+0.219 ns), and so are the test-mode port budgets. Hold is met in both test
-modes at every corner (worst +0.037 ns, at typical).
+In the sign-off of release 1.0, setup in ``shift`` and ``capture`` is met at
+slow (+0.239 ns), and so are the test-mode port budgets. Hold is met in both
+test modes at every corner (worst +0.034 ns, at typical). In ``func`` every
+chain hop is met as well, since the worst ``func`` setup slack is +0.087 ns at
+slow.
 
 Shift simulation
 ----------------
@@ -425,9 +444,9 @@ measured up to 17 cycles short behind the clock tree. This is a zero-delay
 check of connection and order, and leaves hold and lockup timing to static
 timing.
 
-On route-14's final database (``base_eco``, 5,099 scan flops), ``make
-scan-shift`` passes with the description's flop count set to 5,099, and every
-chain shifted its described length (639, 636, 637, 638, 637, 638, 637 and 637
-flops, a spread of 0.47%). It did not run inside route-14's ``make signoff``,
-which stopped at the failed ``make check-scan``. The sign-off's own gate-level
-run of ``test=shift`` on the final netlist passes from all four start states.
+On the final database of trial eco-5, which is release 1.0's (``base_eco``,
+5,099 scan flops), ``make scan-shift`` passes with the description as written,
+and every chain shifted its described length (639, 636, 637, 638, 637, 638,
+637 and 637 flops, a spread of 0.47%). The buffer behind
+``u_scan_lockup_2_1`` adds no shift cycle. The sign-off's own gate-level run
+of ``test=shift`` on the final netlist passes from all four start states.

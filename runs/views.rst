@@ -205,6 +205,51 @@ as route-13's). Both corners routed clean and timed every port path:
      - 8.688
      - 1.074
 
+Release 1.0's views
+~~~~~~~~~~~~~~~~~~~
+
+``make try-views`` ran on a clean clone of commit 48341cd at 2 threads, with
+``TRY_VIEWS`` set to a copy of the views folder of trial eco-5, which built
+the release 1.0 database first. Its LEF is byte-identical to route-14's, and
+its two ``func`` Liberty files are the committed ones. Both corners routed
+clean and timed every port path::
+
+   try_views slow: every port path timed, route clean
+   try_views fast: every port path timed, route clean
+
+.. list-table:: Slack of the top paths (ns), release 1.0's views
+   :header-rows: 1
+
+   * - Path
+     - Setup, slow
+     - Hold, slow
+     - Setup, fast
+     - Hold, fast
+   * - top register to ``fab_grant``
+     - 7.422
+     - 3.406
+     - 8.027
+     - 1.578
+   * - top register to ``lane_data[0]``
+     - 11.328
+     - 1.320
+     - 12.033
+     - 0.494
+   * - ``fab_req`` to top register
+     - 8.995
+     - 2.209
+     - 8.861
+     - 0.893
+   * - ``fab_slice[0]`` to top register
+     - 8.625
+     - 2.618
+     - 8.690
+     - 1.075
+
+Every figure is within 0.03 ns of route-14's. The test-mode Liberty files,
+the SDC and the SPEF were not read in this top, and the figures were not
+repeated on the views of the release run itself.
+
 Bad inputs
 ----------
 
