@@ -52,6 +52,15 @@ views-commit: $(VIEWS_STAMP)
 pin-table:
 	tclsh scripts/pin_table.tcl views/ipp.lef > doc/integration_pins.rst
 
+# Tap currents, scan port timing and the scan clocks of the functional ports
+# in the integration notes, from the sign-off runs and views of make signoff
+.PHONY: integration-figures
+integration-figures:
+	python3 scripts/tap_currents.py $(SIGNOFF_OUT)/ipp-func signoff/ipp_sources.toml
+	python3 scripts/tap_currents.py $(SIGNOFF_OUT)/ipp-shift signoff/ipp_sources.toml
+	python3 scripts/scan_port_timing.py $(addprefix $(VIEWS_DIR)/ipp_,shift_slow.lib shift_fast.lib capture_slow.lib capture_fast.lib)
+	python3 scripts/port_scan_clocks.py $(addprefix $(VIEWS_DIR)/ipp_,shift_slow.sdc shift_fast.sdc capture_slow.sdc capture_fast.sdc)
+
 # The committed LEF and Liberty placed and timed in a small chip top, at
 # each corner. TRY_VIEWS=build/flow/views/base_eco tries the built ones.
 TRY_VIEWS ?= views
