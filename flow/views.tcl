@@ -16,17 +16,15 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
 # Metal fill of the GDS
-# The kit's own filler fills only inside a seal ring, which a block has not, so
-# the platform's fill rules are used. TopMetal2 is the chip's, so its fill is
-# taken out again, and the router's obstructions go as in the flow's final DEF.
-# This session extracts nothing, since extraction drops the router's patches.
+# The kit's own filler fills only inside a seal ring, which a block has not.
+# With the platform's fill rules Metal1, Metal2, Metal3 and Metal5 stayed under
+# the kit's 35% global density, so our own rules add smaller shapes 0.45 um from
+# any wire. They leave out TopMetal2, which is the chip's, and Metal2 and Metal3,
+# which flow/views_fill.py fills on the merged GDS. The router's obstructions go
+# as in the flow's final DEF. This session extracts nothing, since extraction
+# drops the router's patches.
 if { $view_kind eq "gds" } {
-  density_fill -rules $::env(FILL_CONFIG)
-  foreach fill [$block getFills] {
-    if { [[$fill getTechLayer] getName] eq "TopMetal2" } {
-      odb::dbFill_destroy $fill
-    }
-  }
+  density_fill -rules $::env(IPP_ROOT)/flow/views_fill.json
   source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
   deleteRoutingObstructions
   file mkdir $::env(IPP_VIEWS_FILL)

@@ -4,7 +4,8 @@ VIEWS_STAMP := $(FLOW_WORK)/stamps/$(ECO_VARIANT)/views
 # The filled DEF sits beside the ECO round's results, because the flow's KLayout
 # technology finds its LEF files relative to the DEF's folder.
 VIEWS_FILL := $(FLOW_WORK)/results/ihp-sg13g2/ipp/$(ECO_VARIANT)_fill
-VIEWS_INPUTS := $(call content_stamp,views,flow/views.tcl flow/views_gds.py $(wildcard constraints/*))
+VIEWS_INPUTS := $(call content_stamp,views,flow/views.tcl flow/views_fill.json flow/views_fill.py flow/views_gds.py \
+	$(wildcard constraints/*))
 VIEWS_COMMITTED := ipp.lef ipp_slow.lib ipp_fast.lib
 VIEWS_ORFS = $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl IPP_VIEWS=$(VIEWS_DIR) IPP_VIEWS_FILL=$(VIEWS_FILL) \
 	IPP_ROOT=$(CURDIR)
@@ -35,12 +36,18 @@ $(VIEWS_STAMP): $(ECO_RESULTS)/6_final.gds $(VIEWS_INPUTS)
 
 	$(VIEWS_ORFS) RUN_LOG_NAME_STEM=7_views_fill CORNERS=slow IPP_VIEW_MODE=func IPP_VIEW_KIND=gds
 	$(ECO_ORFS) do-gds-merged RESULTS_DIR=$(VIEWS_FILL) LOG_DIR=$(VIEWS_FILL) GDS_MERGED_FILE=$(VIEWS_DIR)/ipp.gds
+	$(PYTHON_EXE) flow/views_fill.py $(VIEWS_DIR)/ipp.gds
 	$(PYTHON_EXE) flow/views_gds.py $(VIEWS_DIR)/ipp.gds $(ECO_RESULTS)/6_final.gds
 	rm -rf $(VIEWS_FILL)
 
 	cp $(ECO_RESULTS)/ipp_scan.txt $(VIEWS_DIR)/ipp_scan.txt
 	ls -l $(VIEWS_DIR)
 	touch $@
+
+# Kit density deck on the GDS of make views, outside make signoff and CI
+.PHONY: density
+density:
+	scripts/density_check.sh $(VIEWS_DIR)/ipp.gds $(VIEWS_DIR)/density $(NUM_CORES)
 
 # The committed LEF and Liberty must equal the built ones (sign-off, rebuilt),
 # so they are copied back after every rebuild of the database.

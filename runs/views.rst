@@ -269,12 +269,147 @@ The release LEF, with its pins under the obstructions, routed clean in the same
 top. OpenROAD's router reaches a pin at the die edge either way, so the cut-outs
 matter for other routers and for abutment, which this top does not try.
 
+Fill to the kit's density rules
+-------------------------------
+
+``make density`` runs the kit's density deck (``run_drc.py --density_only``)
+on the GDS of ``make views`` through ``scripts/density_check.sh``. It fails on
+every violated rule except TM2.c, which it lists as left to the chip, because
+TopMetal2 belongs to the chip and the block has nothing on it. It is not part
+of ``make signoff`` or CI.
+
+On the views GDS of trial eco-5 (the release 1.0 database) the check failed
+with exit status 1::
+
+   density Activ 33.09% [Min = 35.00%,  Max = 55.00%]
+   density Metal2 26.60% [Min = 35.00%,  Max = 60.00%]
+   rule AFil.g 1
+   rule M1.j 1
+   rule M2.j 1
+   rule M2Fil.h 1
+   rule M3.j 1
+   rule M5.j 1
+   rule TM2.c 1 left to the chip, because TopMetal2 is the chip's layer
+   violated 6
+   result FAIL
+
+The ten SRAMs take 54% of the die, and their own layers cannot be filled, so
+the logic and the margins have to carry the difference. The platform's fill
+rules place 2 by 5 µm shapes 1 µm from any wire. In the logic, where a Via1 or
+Via2 pad sits every few tracks, that leaves most gaps empty. On Metal2 the fill
+came to 32,620 µm², 1.3% of the die. There was no Activ fill at all.
+
+We first tried smaller rectangles in ``density_fill``. With shapes down to 2 by
+1 µm, 0.42 µm from wires and 0.42 µm apart, Metal2 would only reach 33.98%.
+That figure is the area of the fill shapes added to the drawn area, not a run
+of the deck. The fill of the views is now made in two steps:
+
+* ``density_fill`` with our own rules (``flow/views_fill.json``) fills
+  Metal1, Metal4, Metal5 and TopMetal1. Besides the 5 by 2 µm shapes it places
+  5 by 1, 4 by 1 and 2 by 2 µm shapes, 0.45 µm from any wire and 0.6 µm apart.
+  TopMetal2 has no entry, so nothing has to be taken out afterwards.
+* ``flow/views_fill.py`` works on the merged GDS. It places Activ squares of 5,
+  3, 2 and 1.2 µm, 1.2 µm apart, outside every cell and macro outline and
+  1.1 µm inside the die edge (AFil.c is 1.1 µm). For Metal2 and Metal3 it takes
+  the free area itself, 0.45 µm from the layer's shapes and 1 µm from the
+  macros, and cuts it with 0.6 µm slits every 5.6 µm, so that no piece exceeds
+  the kit's 5 µm. Pieces under 4 µm², and pieces with a neck under 1 µm or a
+  notch under 0.6 µm, are dropped.
+
+Every fill shape is on datatype 22, as before. GatPoly needed no fill.
+
+The new fill ran on a copy of trial eco-5's final database in a scratch folder,
+with the commands of ``make views`` for the fill session, the merge and the two
+scripts (2 minutes 48 seconds in all). ``flow/views_gds.py`` passed::
+
+   fill shapes by GDS layer: 1: 8506, 8: 24829, 10: 28679, 30: 16656, 50: 44839, 67: 106650, 126: 8074
+
+``make density`` on that GDS passed::
+
+   rule TM2.c 1 left to the chip, because TopMetal2 is the chip's layer
+   violated 0
+   result PASS
+
+.. list-table:: Global density (%) of the views GDS
+   :header-rows: 1
+
+   * - Layer
+     - Kit's range
+     - Platform rules (eco-5 views)
+     - New fill
+   * - Activ
+     - 35 to 55
+     - 33.09
+     - 36.63
+   * - GatPoly
+     - 15 minimum
+     - 19.16
+     - 19.16
+   * - Metal1
+     - 35 to 60
+     - 34.16
+     - 40.17
+   * - Metal2
+     - 35 to 60
+     - 26.60
+     - 38.21
+   * - Metal3
+     - 35 to 60
+     - 32.37
+     - 39.81
+   * - Metal4
+     - 35 to 60
+     - 35.60
+     - 43.30
+   * - Metal5
+     - 35 to 60
+     - 34.49
+     - 52.71
+   * - TopMetal1
+     - 25 to 70
+     - 34.00
+     - 34.00
+   * - TopMetal2
+     - 25 to 70
+     - 0.00
+     - 0.00 (the chip's)
+
+No 800 by 800 µm window is left under the kit's 25% on any layer, and none is
+over 65% (Activ) or 75% (metals).
+
+The kit's DRC deck ran on the filled GDS in two runs. The metal and via
+tables, run as ``scripts/eco_drc.sh`` runs them (19 minutes at 2 threads), gave
+no marker, with M1Fil.c to M5Fil.c, M1Fil.a2 to M5Fil.a2, TM1Fil.c and
+TM1Fil.a1 among the rules::
+
+   markers 0
+   result PASS
+
+The deck's FEOL tables could not be run one by one. With ``tables`` set to
+``activ activfiller`` (and with ``gatpoly`` or ``nwell`` added) the deck stops
+in its connectivity setup on a layer that only the full table set derives::
+
+   ERROR: RuntimeError: '-': Argument needs to be a DRC layer in Executable::execute
+
+So the whole FEOL set ran instead (``no_beol``, off-grid rules off, flat, 2
+threads, 28 minutes), with AFil.c, AFil.c1, AFil.d, AFil.e and AFil.j on all
+8,506 fill squares. It gave no marker at all::
+
+   KLayout DRC run for tables 'main' completed in 1665.51 seconds
+
+GatPoly and TopMetal2 fill rules had nothing to check.
+
+The hand-off GDS grows from 45.1 MB to 56.6 MB. ``make views`` itself was not
+run end to end, so the LEF, Liberty and SDC views are those of the eco-5 run,
+which the fill does not touch. The chip still has to fill TopMetal2 and run the
+density deck on the whole die.
+
 What was not checked
 --------------------
 
 The supply taps were not connected in the chip top, and no chip-level IR or
-power grid was tried. The LEF was read only by OpenROAD. The filled GDS was not
-run through the kit's DRC or density deck, and no Activ or GatPoly fill was
-made. The sign-off's DRC runs on the unfilled layout of the database. The IR maps of ``make ir-maps`` show each
-rail's worst drop and the run, but not the workload or its window, which the
-integration notes give instead.
+power grid was tried. The LEF was read only by OpenROAD. The sign-off's DRC
+runs on the unfilled layout of the database, and the filled GDS was checked
+only as the section "Fill to the kit's density rules" describes. The IR maps of
+``make ir-maps`` show each rail's worst drop and the run, but not the workload
+or its window, which the integration notes give instead.
