@@ -17,8 +17,8 @@ passed it. The model tests under ``tests/model`` run with ``make test-model``.
 Two runs are named in that column. The bench run is ``make tb`` and ``make
 tb-xinit`` with the bench of commit 10dcd78 on the RTL of commit 32646fd (the
 staged core reset and the asynchronous idle set), in which all eleven runs
-passed, and all 55 from the five start states of ``make tb-xinit``. The release run is ``make signoff`` on a
-clean clone of commit b435601, with its sign-off record at 7910189. Unit tests were last run with ``make ci-units`` at commit 10dcd78.
+passed, and all 55 from the five start states of ``make tb-xinit``. The release run is release 1.0, ``make signoff`` on a
+clean clone of commit 48341cd, with its sign-off record at 883f12a. Unit tests were last run with ``make ci-units`` at commit 10dcd78.
 What fails without the fixes of the serious findings is given after the
 tables.
 
@@ -184,9 +184,8 @@ First round
      - ``make test-control`` runs the register file with ``aclk`` 0 and 0.5 ns
        after ``core_clk``, and last passed in the unit tests. The window is in
        the constraints of ``func`` and of the flow. Sign-off timing in the
-       release run is open (setup in every mode, hold at fast), and none of
-       the causes listed in ``signoff/pending`` is a path between
-       ``core_clk`` and ``aclk``.
+       release run is met in every mode at every corner, with the paths
+       between ``core_clk`` and ``aclk`` among those timed.
    * - R11
      - Quarter-width shift groups are unequal, because the west quarter holds
        about 1,500 flops and the east quarter about 500.
@@ -195,7 +194,7 @@ First round
        the registers behind one clock gate kept in one group.
      - ``make check-scan`` (groups within 1%, chains within 2%) and ``make
        scan-shift``, which last passed in the release run on the final layout,
-       with groups of 1,272 or 1,273 flops and chains of 636 or 637.
+       with groups of 1,274 or 1,275 flops and chains of 636 to 639.
    * - R12
      - At 180 µm the west column reached about 58% before the tree and repair
        and 70% after, while the east one held 7%.
@@ -212,9 +211,9 @@ First round
      - The idle hold comes from a non-scan register in each wrapper that
        follows ``test_mode``.
      - The sign-off's early run found every endpoint constrained in shift and
-       capture on the placed design. Sign-off timing in the test modes ran in
-       the release run and is open on five setup endpoints (a way's read
-       register to its BIST error register), none of them an SRAM input.
+       capture on the placed design. Sign-off timing in the test modes is met
+       in the release run (setup +0.239 ns at slow, hold +0.034 ns), SRAM
+       inputs included.
    * - R14
      - At slow-corner clock slews the SRAM data and mask inputs need 1.09 to
        1.12 ns of hold, so with a 1 ns clock advance nearly every input needed a
@@ -222,9 +221,9 @@ First round
      - minor
      - The SRAM clock advance is about 1.3 ns at slow, and SRAM-input hold
        cells get their own budget (about 3% of the standard-cell area).
-     - ``make hold-area`` last passed in the release run, with 5.74% of the
-       standard-cell area, 0.02% of it on SRAM inputs. Sign-off hold at fast
-       is open there (-0.189 ns, pending).
+     - ``make hold-area`` last passed in the release run, with 3.35% of the
+       standard-cell area, 0.05% of it on SRAM inputs. Sign-off hold is met
+       there at every corner (worst +0.034 ns).
    * - R15
      - A 1.98 by 1.24 mm core gives a 1.58:1 die with margins, and the
        sign-off utilisation figure counts the macros (80%).
@@ -232,7 +231,7 @@ First round
      - The die is 1.6:1, and the 56% is the standard-cell area over the core
        outside the macros, measured by our own script.
      - ``scripts/check_floorplan.tcl`` in ``make place``. In the release run it
-       measures 43.6% at the start, a miss that stands in ``signoff/pending``.
+       measures 44.0% at the start, a miss that stands in ``signoff/pending``.
 
 Second round
 ------------
@@ -344,6 +343,31 @@ Found in verification
        afterwards. All eight cases pass on the RTL of commit 32646fd. With
        the wrappers of commit 93fcb2b the six cases with an access pending
        fail at edge 1, and so does the target.
+   * - V2
+     - The hand-off GDS of release 1.0 misses the kit's density rules: 33.1%
+       Activ, 34.2% Metal1, 26.6% Metal2, 32.4% Metal3 and 34.5% Metal5
+       against 35% over the block, and Metal2 under 25% in one 800 µm window.
+       The platform's fill rules leave gaps too wide, and nothing filled
+       Activ.
+     - moderate
+     - Our own metal fill rules, slit fill of Metal2 and Metal3 and Activ fill
+       outside the cells and macros (commit 15fb4dc). Release 1.0's GDS has
+       the old fill.
+     - ``make density`` (``scripts/density_check.sh``), which failed on the
+       views of trial eco-5 (release 1.0's database) with the old fill and
+       passed with the new one (run record "Hand-off views tried in a chip
+       top").
+   * - V3
+     - The kit's antenna deck, made stricter so that a diode joined only
+       through a higher metal does not count, marks four nets of release 1.0
+       at cumulative ratios of 200.9 to 208.9 against 200. The flow's and the
+       command's antenna checks pass on them.
+     - minor
+     - None yet. Each would need a diode on the gate's own metal, or its
+       route broken up by a lower layer.
+     - One run of the stricter deck on the GDS of trial eco-5, which differs
+       from release 1.0's only in its timestamps (run record "The electrical
+       step and release 1.0"). Not part of any make target.
 
 Runs without the fixes
 ----------------------

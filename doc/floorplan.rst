@@ -67,7 +67,7 @@ utilization of 56.2%. This is the outline that the specification's goals
 ask for (at most 2,300,000 µm², ratio within 1.595 to 1.605).
 
 The released layout still uses the first outline, 2,016.00 by 1,260.00 µm
-(43.6% at the start), set by ``IPP_DIE_WIDTH`` and ``IPP_DIE_HEIGHT`` in
+(44.0% at the start), set by ``IPP_DIE_WIDTH`` and ``IPP_DIE_HEIGHT`` in
 ``flow/config.mk``. Three floorplans at 1,915.20 by 1,195.74 µm, each
 changed for the cause that the one before it showed, did not get through
 detailed placement (see "Floorplans at 56%" below and the run record of the

@@ -356,6 +356,14 @@ Area is the standard-cell area without the SRAMs.
      - 0
      - 0 (router and ECO round)
      - 609,729
+   * - release 1.0
+     - GDS, ECO round, views, sign-off (clean ``make signoff`` of 48341cd)
+     - +0.087 (``func``, sign-off)
+     - 0
+     - +0.034 (sign-off, every mode and corner)
+     - 0
+     - 0 (router and ECO round); sign-off drc pass
+     - 609,729
 
 From cts-1 on, timing is per mode from the mode's own SDC with propagated
 clocks and placement parasitics, setup at slow and hold at fast, and the area
@@ -377,10 +385,12 @@ electrical failed only in items on the pending list.
 Runs fp1 to fp5 used the 56% outline, 1,915.20 by 1,195.74 µm, and every
 other run the outline of 2,016.00 by 1,260.00 µm. Route-13's figures are of
 its ECO round's database (run record "Global-route reserves and route-13").
-From route-14 on, ``runs/signoff.csv`` holds route-14's sign-off figures
-(the ``--record`` run at commit 6c455ff on the build of the clean ``make
-signoff`` of 6636cf4, run record "Weak drivers, the ECO script and
-route-14").
+From route-14 to eco-5, ``runs/signoff.csv`` held route-14's sign-off
+figures (the ``--record`` run at commit 6c455ff on the build of the clean
+``make signoff`` of 6636cf4, run record "Weak drivers, the ECO script and
+route-14"). It now holds those of eco-5 for both variants (``--record`` runs
+at 883f12a), which release 1.0 repeats: its ``record`` check passes (run
+record "The electrical step and release 1.0").
 
 The RTL changed between place-1, place-2 and place-3. Place-3 and place-4
 have the same netlist and differ in the band and channel heights, and place-5

@@ -99,3 +99,67 @@ parasitics,slack,clocks,electrical``):
 The worst ``func`` path at slow is now ``u_axi_regs.counter[9]`` bit 1 to
 bit 31 (+0.087 ns), a path that the buffers do not touch; the lockup latch
 path is +1.918 ns at typical and is no longer the worst at slow.
+
+Release 1.0
+-----------
+
+``make signoff NUM_CORES=8`` ran once from a fresh clone of 48341cd with an
+empty build folder and an empty ``HOME``, in one invocation, and took
+8,561 s (2 h 23 min). Its flow repeated route-14 and its ECO round repeated
+eco-5: its final DEF and
+netlist are byte-identical to eco-5's, its GDS differs only in the
+timestamps, and the electrical step buffered the same 49 SRAM input groups
+and 32 drivers. Its verdicts:
+
+- ``signoff run`` (``func``, every check): SIGNOFF OPEN ipp-func, 29 passed;
+  open: goals; not applicable: lock, frozen, levels, faults. ``rebuilt``
+  and ``record`` pass, so the views and figures committed from eco-5 are
+  this build's.
+- ``signoff run`` (``shift`` power and IR): both pass, 27.09 mW.
+- The project's scripts: all pass (below).
+
+``signoff run signoff/ipp.toml --release`` then ran on the same build for
+both variants::
+
+   SIGNOFF FAIL ipp-func (not signed off): 29 passed; failed: goals;
+   not applicable: lock, frozen, levels, faults
+   SIGNOFF FAIL ipp-shift (not signed off): 29 passed; failed: goals;
+   not applicable: lock, frozen, levels, faults
+
+The only item that fails under the release bars is the outline goal, which
+stands on the pending list (die area 2,540,160 µm² against at most
+2,300,000; run record "Floorplans at 56%"), so release 1.0 is not signed
+off. Everything else passes, and the project's own scripts pass on the final
+database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - ``make four-state`` (RTL, synthesized and final netlists)
+     - FOUR_STATE PASS, three times
+   * - ``make hold-area``
+     - 3.35% of 609,729 µm², 0.05% on SRAM inputs; PASS
+   * - ``make check-scan``
+     - 7 passed, 0 failed (chains of 636 to 639, groups of 1,274 and 1,275,
+       five lockup latches)
+   * - ``make scan-shift``
+     - SCAN_SHIFT PASS, spread 0.47%
+   * - ``make shift-ir`` (stand-in)
+     - SHIFT_IR PASS, 26.93 mW, VDD 0.178%, VSS 0.169%
+   * - ``make ir-maps``
+     - ``func`` 0.225% and 0.226%, ``shift`` 0.180% and 0.170%; the maps are
+       in ``runs/ir``
+
+Two checks outside the command ran on eco-5's database, which is release
+1.0's. The kit's density deck on the hand-off GDS, with the fill of 48341cd,
+failed six rules (global Activ, Metal1, Metal2, Metal3 and Metal5 under 35%,
+and Metal2 under 25% in one 800 µm window; TopMetal2 is the chip's). The
+fill of 15fb4dc meets them (run record "Hand-off views tried in a chip
+top"), but release 1.0's GDS has the old fill. The kit's antenna deck, made
+stricter so that a diode joined only through a higher metal does not count,
+marked four nets, with cumulative ratios of 200.9, 207.8, 207.8 and 208.9
+against 200 (gates at (586.9, 108.0), (1245.1, 129.4), (645.1, 445.1) and
+(713.5, 1060.7) µm). The command's own antenna check and the flow's pass on
+them; they are left open.

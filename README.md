@@ -8,67 +8,67 @@ switch-element planes of the fabric on grant, with multicast by copy lists. It
 is a flat block in IHP SG13G2 with ten SRAMs, a 116.64 MHz core clock, full
 scan in four staggered shift groups, memory BIST and clock gating throughout.
 
-![Routed block after the ECO round, run route-14](runs/route_14.png)
+![Routed block of release 1.0](runs/release_1.png)
 
-The picture is the routed block of run route-14 after its timing ECO round,
+The picture is the routed block of release 1.0 after its timing ECO round,
 written by `flow/route_image.py`: the ways facing channel A, the banks facing
 channel B, the copy list and the link memory facing the south band, and the
 signal layers Metal2 to TopMetal1.
 
 ## Targets
 
-The design is not signed off. The figures below are from run route-14, built
-by one `make signoff` from a clean clone of commit 6636cf4 (the flow from
-synthesis to GDS, the timing ECO round, the hand-off views, the `signoff`
-command and the project's own scripts), which gave the same database as the
-route-14 trial build. Its own verdict was SIGNOFF FAIL on items that the
-next commits brought up to date (the stale hold row of the pending list, the
-committed Liberty views and `runs/signoff.csv`, all still route-13's), and
-its scan check failed on a wrong flop count in the chain description, fixed
-in 6d78acc. A second run of the command with `--record` on the same build at
-commit 6c455ff, with those brought up to date, gave SIGNOFF OPEN (26 checks pass; open: slack, electrical and goals, all on the pending list) and
-wrote `runs/signoff.csv`. Every miss stands in `signoff/pending` with its
-figure and cause. The run record is "Weak drivers, the ECO script and
-route-14" in `runs/`.
+The figures below are those of release 1.0, built by one `make signoff` from
+a clean clone of commit 48341cd (the flow from synthesis to GDS, the timing
+ECO round, the hand-off views, the `signoff` command and the project's own
+scripts) in 2 h 23 min at 8 threads. The sign-off's verdict on it is
+SIGNOFF OPEN for both variants, `ipp-func` and `ipp-shift`: every check
+passes except the outline goal, which stands in `signoff/pending` with its figure and cause,
+so the block is not signed off. The same database was built first as trial
+eco-5 at commit 883f12a, whose `--record` runs wrote `runs/signoff.csv`. The
+run record is "The electrical step and release 1.0" in `runs/`.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Setup at slow with OCV, `func` | met | −0.184 ns, 1 of 11,972 endpoints (the scan path from a lockup latch into `u_axi_sync.stage[0]/SCD`); +1.159 ns at typical, +2.010 ns at fast | 6636cf4, route-14 |
-| Setup at slow, `shift` and `capture` | met | +0.219 ns; test-mode output budgets met | 6636cf4, route-14 |
-| Hold at slow, typical and fast | met | met in every mode at every corner, worst +0.037 ns | 6636cf4, route-14 |
-| Slew and capacitance | within the Liberty limits | 69 and 23 pins over at slow, 5 and 11 at typical, 2 and 5 at fast | 6636cf4, route-14 |
-| Routing | Metal1 to TopMetal1, clean | no violation, no TopMetal2 shape | 6636cf4, route-14 |
-| DRC, LVS, antennas | clean | pass, pass, pass (fill density not checked) | 6636cf4, route-14 |
-| Clock-pin slew | 150 ps at typical (the command's) | 53 ps, no pin over | 6636cf4, route-14 |
-| Port skew | 0.5 ns in `func` (the command's), 3% of 40 ns in the test modes | 0.41 ns in `func` (core_clk), 0.40 ns in the test modes (`scan_clk2`) | 6636cf4, route-14 |
-| Cells | about 32,000 (at most 64,000) | 18,720 synthesized, `RECYCLE_DEPTH` 64 | 6636cf4, route-14 |
-| Standard-cell area | | 608,303 µm² after the ECO round | 6636cf4, route-14 |
-| Utilization at start | 56% | 44.1% (pending) | 6636cf4, route-14 |
-| Outline | 1.6:1, at most 2,300,000 µm² (56%), fixed at RTL freeze | 2,016.00 by 1,260.00 µm, 2,540,160 µm² (pending); the 56% outline of 1,915.20 by 1,195.74 µm failed detailed placement in three floorplans | 6636cf4, route-14; fp1 to fp5 |
-| Receive rate | at most 13.25 line clocks per cell | 13.25 | 6636cf4, route-14 |
-| Transmit rate | at most 18 core cycles per cell | 18.00 | 6636cf4, route-14 |
-| Scan chains | eight, two per group, lengths within 2% | 636 to 639 flops (0.47%), five lockup latches, one idle register per SRAM off the chains; the chain check passes on the placement of 6d78acc, which is route-14's | 6636cf4 and 6d78acc, route-14 |
-| Hold buffers | under 8% of standard-cell area | 3.36% (20,412 µm²), 0.05% on SRAM inputs | 6636cf4, route-14 |
-| Static IR drop, `func` | 2% at 1.25 times peak (1.6% at peak) | VDD 0.225% (2.70 mV), VSS 0.226% (2.71 mV) at 26.24 mW over the workload's full-rate window (20 to 48 µs); maps `runs/ir/ir_func_*.png` | 6636cf4, route-14 |
-| Static IR drop, `shift` | 2% at 1.25 times peak (1.6% at peak) | VDD 0.180% (2.16 mV), VSS 0.170% (2.04 mV) at 27.07 mW over the random-pattern part of `test=shift` (161 to 323 µs); maps `runs/ir/ir_shift_*.png` | 6636cf4, route-14 |
-| Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches (451 of 452: an AXI write accepted while the core is not running) | 6636cf4, route-14 |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (survivors 13 and 24 shown equivalent in the design review), 20 of 20 | 6636cf4, route-14 |
-| Gate-level simulation | the command's items | 22 of 22 | 6636cf4, route-14 |
+| Setup at slow with OCV, `func` | met | +0.087 ns (`u_axi_regs.counter[9]`); +1.918 ns at typical, +2.416 ns at fast | 48341cd, release 1.0 |
+| Setup at slow, `shift` and `capture` | met | +0.239 ns; test-mode output budgets met | 48341cd, release 1.0 |
+| Hold at slow, typical and fast | met | met in every mode at every corner, worst +0.034 ns | 48341cd, release 1.0 |
+| Slew, capacitance and fanout | within the Liberty limits | none over at any corner; worst slew 0.573 ns against 0.595 at an SRAM input at slow, worst load 59.3 fF against 64 at an SRAM output | 48341cd, release 1.0 |
+| Routing | Metal1 to TopMetal1, clean | no violation, no TopMetal2 shape | 48341cd, release 1.0 |
+| DRC, LVS, antennas | clean | pass, pass, pass; the kit's stricter antenna count gives four nets at 200.9 to 208.9 against 200; the hand-off GDS of release 1.0 misses the kit's density rules, which the fill of 15fb4dc meets on the same database | 48341cd, release 1.0; eco-5 |
+| Clock-pin slew | 150 ps at typical (the command's) | 53 ps, no pin over | 48341cd, release 1.0 |
+| Port skew | 0.5 ns in `func` (the command's), 3% of 40 ns in the test modes | 0.416 ns in `func` (core_clk), 0.405 ns in the test modes (`scan_clk2`) | 48341cd, release 1.0 |
+| Cells | about 32,000 (at most 64,000) | 18,720 synthesized, `RECYCLE_DEPTH` 64 | 48341cd, release 1.0 |
+| Standard-cell area | | 609,729 µm² after the ECO round | 48341cd, release 1.0 |
+| Utilization at start | 56% | 44.0% (pending) | 48341cd, release 1.0 |
+| Outline | 1.6:1, at most 2,300,000 µm² (56%), fixed at RTL freeze | 2,016.00 by 1,260.00 µm, 2,540,160 µm² (pending); the 56% outline of 1,915.20 by 1,195.74 µm failed detailed placement in three floorplans | 48341cd, release 1.0; fp1 to fp5 |
+| Receive rate | at most 13.25 line clocks per cell | 13.25 | 48341cd, release 1.0 |
+| Transmit rate | at most 18 core cycles per cell | 18.00 | 48341cd, release 1.0 |
+| Scan chains | eight, two per group, lengths within 2% | 636 to 639 flops (0.47%), groups of 1,274 and 1,275, five lockup latches, one idle register per SRAM off the chains; the chain check and the scan-shift simulation pass on the final database | 48341cd, release 1.0 |
+| Hold buffers | under 8% of standard-cell area | 3.35% (20,412 µm²), 0.05% on SRAM inputs | 48341cd, release 1.0 |
+| Static IR drop, `func` | 2% at 1.25 times peak (1.6% at peak) | VDD 0.225% (2.70 mV), VSS 0.226% (2.71 mV) at 26.25 mW over the workload's full-rate window (20 to 48 µs); maps `runs/ir/ir_func_*.png` | 48341cd, release 1.0 |
+| Static IR drop, `shift` | 2% at 1.25 times peak (1.6% at peak) | VDD 0.180% (2.16 mV), VSS 0.170% (2.04 mV) at 27.09 mW over the random-pattern part of `test=shift` (161 to 323 µs); maps `runs/ir/ir_shift_*.png` | 48341cd, release 1.0 |
+| Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches (451 of 452: an AXI write accepted while the core is not running) | 48341cd, release 1.0 |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (survivors 13 and 24 shown equivalent in the design review), 20 of 20 | 48341cd, release 1.0 |
+| Gate-level simulation | the command's items | 22 of 22 | 48341cd, release 1.0 |
 
 The block is flat, so the flat timing check across a hierarchy does not apply.
 The SDC sets no slew limit on clock paths, so no clock-pin slew script of our
 own is needed.
 
-Route-14 closed hold and most of setup by two changes to the ECO round: the
-clock tree and its registers keep their places (acf4b51), and every signal
-driver that still slews over 1.5 ns at slow on the flow's extraction gets a
-`sg13g2_buf_8` beside it, placed and routed before the sign-off extraction
-that the repair reads (6636cf4), since the resizer failed on exactly those
-nets. Detoured nets remain: the SRAM rows leave only the columns, the spine
-and TopMetal1 for upright wires, and the 833 nets that cross the lower rows
-need more than they give (floorplan document, "Spine and vertical
-crossings"). A wider spine taken from the columns (run fb-spine) made global
-routing worse and was not kept.
+Timing and the electrical limits were closed in the ECO round. The clock
+tree and its registers keep their places (acf4b51), every signal driver that
+slews over 1.5 ns at slow on the flow's extraction gets a `sg13g2_buf_8`
+beside it before the repair (6636cf4), and once the round is routed, every
+net that the sign-off's extraction of it puts within 5% of a slew or load
+limit is buffered (0d3e38e and 883f12a). The last step removed route-14's
+one setup miss, a lockup latch driving 300 fF, and its 69 slew and 23 load
+misses at slow, which came from nets that the repair could not see: its own
+new nets, registers, whose resizes the round undoes, and the SRAM nets.
+Detoured nets remain: the SRAM rows leave only the columns, the spine and
+TopMetal1 for upright wires, and the 833 nets that cross the lower rows need
+more than they give (floorplan document, "Spine and vertical crossings"). A
+wider spine taken from the columns (run fb-spine) made global routing worse
+and was not kept.
 
 The 56% outline is not met. At 1,915.20 by 1,195.74 µm the rows outside the
 SRAMs and their halos hold about 690,000 µm², so the cells would start at
@@ -86,20 +86,46 @@ showed a write on the first scan clock edge). The RTL is frozen at 32646fd.
 
 ## Release 1.0
 
-Release 1.0 has not been made. It needs `make signoff` from a clean checkout
-of the release commit in one invocation, ending with every script passing.
-The clean run of 6636cf4 (route-14) ran to its end, but its scan check
-failed on the chain description, one of the hand-off files, whose flop count
-read 0 (fixed in 6d78acc). A clean run of a3816fa repeated route-14, and
-`signoff run --release` on its build failed only on the open items (and,
-for the shift variant, on a missing `ipp-shift` row in `runs/signoff.csv`),
-but the invocation was stopped before its end (run record "Weak drivers, the
-ECO script and route-14"). The hand-off views (`make views`: GDS with metal
-fill, netlists with and without physical-only cells, LEF, Liberty at slow and
-fast for each mode, SPEF, SDC by mode and corner, chain description) and the
-integration notes (`doc/integration.rst`) are in place; the committed LEF and
-Liberty under `views/` are route-14's, and `make try-views` places and times
-them in a small chip top at both corners (run record "Hand-off views tried in a chip top").
+Release 1.0 is the database that `make signoff` built from a clean clone of
+commit 48341cd, in one invocation, in 2 h 23 min at 8 threads (run record "The
+electrical step and release 1.0"). It is not signed off. The command's
+verdict on it is SIGNOFF OPEN for both variants, and `signoff run --release`
+fails both on the one open item:
+
+- the outline goal: 2,540,160 µm² against at most 2,300,000, and 44.0% start
+  utilization against the specification's 56%. Three floorplans at the 56%
+  outline failed detailed placement (run record "Floorplans at 56%").
+
+With `--release`, both variants give SIGNOFF FAIL with 29 checks passed
+and `goals` failed, `rebuilt` and `record` among the passes.
+
+Everything else that the command checks passes on it: timing in every mode
+at every corner, slew, load and fanout, clocks, DRC, LVS, antennas, routing,
+power and IR of both workloads, gate-level simulation, coverage and mutants.
+The project's own scripts pass on it too (four-state simulation of the RTL
+and both netlists, hold-buffer area, the chain check, the scan-shift
+simulation, the shift IR stand-in and the IR maps). The figures in the
+targets table are measured on this database, except power and IR, which are
+the sign-off's estimates from simulated activity in the stated windows,
+without glitch power. The hand-off views (`make views`: GDS with metal fill,
+netlists with and without physical-only cells, LEF, Liberty at slow and fast
+for each mode, SPEF, SDC by mode and corner, chain description) are rebuilt
+by the same command, and the committed LEF and Liberty under `views/` equal
+the built ones (the sign-off's `rebuilt`). `make try-views` places and times
+them in a small chip top at both corners (run record "Hand-off views tried
+in a chip top"). The integration notes are `doc/integration.rst`.
+
+Two checks outside the command were run on the same database (trial eco-5,
+whose final DEF and netlist are byte-identical to release 1.0's). The
+hand-off GDS of release 1.0, with the fill of commit 48341cd, misses the
+kit's density rules: global density is 33.1% on Activ, 34.2% on Metal1,
+26.6% on Metal2, 32.4% on Metal3 and 34.5% on Metal5 against 35%, and
+Metal2 falls under 25% in one 800 µm window. The fill of commit 15fb4dc
+meets them on the same database (`make density`, run record "Hand-off views
+tried in a chip top"), so the views built at the current commit differ from
+release 1.0's in their fill only. The kit's antenna deck, made stricter so
+that a diode joined only through a higher metal does not count, marks four
+nets with cumulative ratios of 200.9 to 208.9 against 200. Both are open.
 
 ## Tools
 
@@ -118,8 +144,8 @@ its placement and floorplan checks, the scan chain check and `signoff run
 --early` on the placed database. `make signoff` rebuilds everything to GDS,
 runs the timing ECO round and the hand-off views, and runs the whole
 sign-off with the project's own scripts on the ECO round's database. For
-route-14, `make signoff` from an empty build folder took 1 hour 54 minutes
-at 8 threads.
+release 1.0, `make signoff` from an empty build folder took 2 hours 23
+minutes at 8 threads.
 
 ## Layout of the repository
 
