@@ -156,8 +156,11 @@ Two checks outside the command ran on eco-5's database, which is release
 1.0's. The kit's density deck on the hand-off GDS, with the fill of 48341cd,
 failed six rules (global Activ, Metal1, Metal2, Metal3 and Metal5 under 35%,
 and Metal2 under 25% in one 800 µm window; TopMetal2 is the chip's). The
-fill of 15fb4dc meets them (run record "Hand-off views tried in a chip
-top"), but release 1.0's GDS has the old fill. The kit's antenna deck, made
+fill of 15fb4dc meets them: ``make views`` at 15fb4dc on a copy of release
+1.0's build, then ``make density``, gave ``result PASS`` with TM2.c left to
+the chip (Activ 36.63%, Metal1 40.17%, Metal2 38.21%, Metal3 39.81%, Metal5
+52.71%), and its LEF and Liberty equal release 1.0's. Release 1.0's own GDS
+has the old fill. The kit's antenna deck, made
 stricter so that a diode joined only through a higher metal does not count,
 marked four nets, with cumulative ratios of 200.9, 207.8, 207.8 and 208.9
 against 200 (gates at (586.9, 108.0), (1245.1, 129.4), (645.1, 445.1) and

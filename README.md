@@ -121,9 +121,10 @@ hand-off GDS of release 1.0, with the fill of commit 48341cd, misses the
 kit's density rules: global density is 33.1% on Activ, 34.2% on Metal1,
 26.6% on Metal2, 32.4% on Metal3 and 34.5% on Metal5 against 35%, and
 Metal2 falls under 25% in one 800 µm window. The fill of commit 15fb4dc
-meets them on the same database (`make density`, run record "Hand-off views
-tried in a chip top"), so the views built at the current commit differ from
-release 1.0's in their fill only. The kit's antenna deck, made stricter so
+meets them: `make views` at that commit on a copy of release 1.0's build,
+then `make density`, gave PASS with only TM2.c left to the chip, and its LEF
+and Liberty equal release 1.0's. So the views built at the current commit
+differ from release 1.0's in their fill only. The kit's antenna deck, made stricter so
 that a diode joined only through a higher metal does not count, marks four
 nets with cumulative ratios of 200.9 to 208.9 against 200. Both are open.
 
