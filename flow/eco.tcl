@@ -3,6 +3,9 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set step $::env(IPP_ECO_STEP)
+# Rounds after the first start from the last round's electrical fix, and
+# name their buffers after the round.
+set round [expr { [info exists ::env(IPP_ECO_ROUND)] ? $::env(IPP_ECO_ROUND) : 1 }]
 set working $::env(RESULTS_DIR)/6_0_eco.odb
 if { $step eq "prepare" } {
   read_db $::env(IPP_ECO_SOURCE)/6_final.odb
@@ -444,14 +447,14 @@ if { $step eq "electrical" } {
       lappend loads [get_pins $pin]
     }
     insert_buffer -buffer_cell sg13g2_buf_4 -net $name -load_pins $loads -location $location \
-      -buffer_name eco_sram_$count -net_name eco_sram_net_$count
+      -buffer_name eco_sram_r${round}_$count -net_name eco_sram_net_r${round}_$count
     utl::report "IPP SRAM input buffer on $name ([join $pins {, }])"
     incr count
   }
   foreach fix $driver_fixes {
     lassign $fix name driver cell location why
     insert_buffer -buffer_cell $cell -net $name -location $location \
-      -buffer_name eco_elec_$count -net_name eco_elec_net_$count
+      -buffer_name eco_elec_r${round}_$count -net_name eco_elec_net_r${round}_$count
     utl::report "IPP drive buffer on $name (driver $driver, $why)"
     incr count
   }
@@ -470,6 +473,8 @@ if { $step eq "check" } {
   exit
 }
 
+# A later round starts from the filled database of the last electrical fix.
+remove_fillers
 global_route -start_incremental
 set before [net_signatures $block]
 set masters [dict create]

@@ -165,6 +165,14 @@ ECO_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/ipp/$(ECO_VARIANT)
 ECO_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES)
 ECO_MODES := func shift capture
+# Rounds of repair, routing and electrical fix. Each round's routing and
+# electrical fix move wires that its repair did not see: at flow-29be75d one
+# round left func setup at -0.849 ns (a buf_2 net's wire doubled from 74 to
+# 145 fF) and two nets at 485 and 450 fF that its electrical fix had read at
+# 221 and 230 fF. The next round repairs on the sign-off's extraction of that
+# result.
+ECO_ROUNDS := 1 2
+ECO_SETTINGS := $(call flow_settings,eco,ECO,ECO_ROUNDS=$(ECO_ROUNDS))
 ECO_PARASITICS := $(abspath $(BUILD))/signoff/ipp-eco-parasitics
 ECO_STEP := $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl IPP_ROOT=$(CURDIR) \
 	IPP_ECO_PARASITICS=$(ECO_PARASITICS)/parasitics
@@ -172,25 +180,31 @@ ECO_STEP := $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl IPP_ROOT=$(CURDIR)
 .PHONY: eco
 eco: $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_final.gds: $(FLOW_STAMPS)/final_reported $(ECO_INPUTS)
+$(ECO_RESULTS)/6_final.gds: $(FLOW_STAMPS)/final_reported $(ECO_INPUTS) $(ECO_SETTINGS)
 	@test "$(realpath $(BUILD))" = "$(realpath build)" || \
 		{ echo "eco: the sign-off reads build/, which is not $(BUILD)"; exit 1; }
 	rm -rf $(ECO_RESULTS) $(ECO_PARASITICS) $(ECO_PARASITICS)-routed
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/ipp_power_sources.toml $(FLOW_RESULTS)/ipp_scan.txt $(ECO_RESULTS)/
 	$(ECO_STEP) RUN_LOG_NAME_STEM=6_0_eco_prepare IPP_ECO_STEP=prepare IPP_ECO_SOURCE=$(FLOW_RESULTS)
-	signoff run signoff/ipp.toml -D flow=$(ECO_VARIANT) --only parasitics -j $(NUM_CORES) --out $(ECO_PARASITICS)
-	for mode in $(ECO_MODES); do \
-		$(ECO_STEP) RUN_LOG_NAME_STEM=6_0_eco_repair_$$mode IPP_ECO_STEP=repair IPP_MODE=$$mode || exit 1; \
+	set -e; for round in $(ECO_ROUNDS); do \
+		if [ $$round -gt 1 ]; then \
+			cp $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_0_eco.odb; \
+			cp $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.odb; \
+		fi; \
+		signoff run signoff/ipp.toml -D flow=$(ECO_VARIANT) --only parasitics -j $(NUM_CORES) --out $(ECO_PARASITICS); \
+		for mode in $(ECO_MODES); do \
+			$(ECO_STEP) RUN_LOG_NAME_STEM=6_0_eco_r$${round}_repair_$$mode IPP_ECO_STEP=repair IPP_MODE=$$mode IPP_ECO_ROUND=$$round; \
+		done; \
+		for mode in $(ECO_MODES); do \
+			$(ECO_STEP) RUN_LOG_NAME_STEM=6_0_eco_r$${round}_check_$$mode IPP_ECO_STEP=check IPP_MODE=$$mode IPP_ECO_ROUND=$$round; \
+		done; \
+		$(ECO_STEP) RUN_LOG_NAME_STEM=6_0_eco_r$${round}_route IPP_ECO_STEP=route IPP_ECO_ROUND=$$round; \
+		cp $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.odb; \
+		signoff run signoff/ipp.toml -D flow=$(ECO_VARIANT) --only parasitics -j $(NUM_CORES) --out $(ECO_PARASITICS)-routed; \
+		$(ECO_STEP) RUN_LOG_NAME_STEM=6_0_eco_r$${round}_electrical IPP_ECO_STEP=electrical IPP_ECO_ROUND=$$round \
+			IPP_ECO_ROUTED_PARASITICS=$(ECO_PARASITICS)-routed/parasitics; \
 	done
-	for mode in $(ECO_MODES); do \
-		$(ECO_STEP) RUN_LOG_NAME_STEM=6_0_eco_check_$$mode IPP_ECO_STEP=check IPP_MODE=$$mode || exit 1; \
-	done
-	$(ECO_STEP) RUN_LOG_NAME_STEM=6_0_eco_route IPP_ECO_STEP=route
-	cp $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.odb
-	signoff run signoff/ipp.toml -D flow=$(ECO_VARIANT) --only parasitics -j $(NUM_CORES) --out $(ECO_PARASITICS)-routed
-	$(ECO_STEP) RUN_LOG_NAME_STEM=6_0_eco_electrical IPP_ECO_STEP=electrical \
-		IPP_ECO_ROUTED_PARASITICS=$(ECO_PARASITICS)-routed/parasitics
 	$(ECO_ORFS) do-6_report do-gds
 	scripts/eco_drc.sh $(ECO_RESULTS)/6_final.gds $(ECO_REPORTS)/6_final_drc.lyrdb $(NUM_CORES)
 	$(call stage_report,6_final,$(ECO_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final.spef,$(ECO_ORFS))
