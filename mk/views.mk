@@ -49,6 +49,13 @@ $(VIEWS_STAMP): $(ECO_RESULTS)/6_final.gds $(VIEWS_INPUTS)
 density:
 	scripts/density_check.sh $(VIEWS_DIR)/ipp.gds $(VIEWS_DIR)/density $(NUM_CORES)
 
+# Kit antenna deck made stricter (a diode joined only through a higher metal
+# does not count) on the GDS of make views, outside make signoff and CI; it
+# lists each marker's rule and cumulative ratio (design review V3)
+.PHONY: antenna-strict
+antenna-strict:
+	scripts/antenna_strict.sh $(VIEWS_DIR)/ipp.gds $(VIEWS_DIR)/antenna_strict
+
 # The committed LEF and Liberty must equal the built ones (sign-off, rebuilt),
 # so they are copied back after every rebuild of the database.
 views-commit: $(VIEWS_STAMP)
