@@ -328,7 +328,14 @@ Timing ECO
    start, where the nets that it makes count as ideal wires, the registers'
    resizes are undone, and the SRAM nets are held. Only the buffered nets are
    routed again, so every other net keeps the extraction that the step read.
-7. ORFS's final report and GDS steps run in the ECO variant, and the kit's
+7. Steps 2 to 6 run twice (``ECO_ROUNDS`` in ``mk/flow.mk``). The second
+   round starts from the first round's filled database, removes its fill and
+   repairs on the sign-off's extraction of the first round's result; its
+   buffers are named after the round (``eco_sram_r2_*``, ``eco_elec_r2_*``).
+   One round was not enough at flow-29be75d: the round's own routing and
+   electrical fix moved wires that its repair had not seen, and left func
+   setup at -0.849 ns and two nets at 485 and 450 fF.
+8. ORFS's final report and GDS steps run in the ECO variant, and the kit's
    metal DRC runs on the GDS; a marker stops the round.
 
 Power windows

@@ -365,9 +365,13 @@ Found in verification
      - minor
      - None yet. Each would need a diode on the gate's own metal, or its
        route broken up by a lower layer.
-     - One run of the stricter deck on the GDS of trial eco-5, which differs
-       from release 1.0's only in its timestamps (run record "The electrical
-       step and release 1.0"). Not part of any make target.
+     - ``make antenna-strict`` (``scripts/antenna_strict.sh``), which edits
+       the kit's deck at run time and lists the markers by rule with their
+       cumulative ratios. On the GDS of trial eco-5, which differs from
+       release 1.0's only in its timestamps, it fails with 34 markers on the
+       four nets (Ant.b on Metal3 4, Metal4 6, Metal5 8, TopMetal1 8,
+       TopMetal2 8; ratios 200.9, 207.8 and 208.9) in 6 minutes. It is not
+       part of ``make signoff``.
 
 Runs without the fixes
 ----------------------

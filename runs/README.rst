@@ -446,13 +446,13 @@ Area is the standard-cell area without the SRAMs.
      - not run
      - 592,008
    * - flow-29be75d
-     - sign-off (``make signoff`` of 29be75d on a clean clone, not finished)
+     - sign-off (``make signoff`` of 29be75d on a clean clone, one ECO round, 12,085 s, SIGNOFF FAIL: slack, electrical, rebuilt, record)
      - -0.849 (``func``, sign-off, 9 endpoints)
      - -4.874
-     - met (sign-off's slack check, 56 of 57 items)
+     - +0.031 (sign-off)
      - 0
-     - 0 (router), one antenna net, repaired in the ECO round; sign-off drc not finished
-     - 597,384 before the ECO round
+     - 0 (router), one antenna net, repaired in the ECO round; sign-off drc pass
+     - 597,384 before the ECO round, 607,170 after
 
 From cts-1 on, timing is per mode from the mode's own SDC with propagated
 clocks and placement parasitics, setup at slow and hold at fast, and the area

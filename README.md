@@ -159,18 +159,20 @@ instance for instance and differs from it in these points:
 The flow at the current commit has not been signed off, and its figures are
 not in the targets table. A `make signoff` of 29be75d on a clean clone beside
 the lock (run flow-29be75d) routed release 1.0's floorplan with the new taps,
-ran the ECO round and the views, and had finished most of the sign-off's
-checks when the session ended. Its global route already differed from
-release 1.0's, since the larger tap pads take TopMetal1 tracks, and the
-result is worse than release 1.0: setup at slow in `func` misses by 0.849 ns
-at 9 endpoints (from `u_lookup.clear_q` to `u_lookup.way_men_q[2]`), 8 pins
-slew 3.19 ns against 2.51 and two nets load 485 and 450 fF against 300, all
-left by the ECO round, and `rebuilt` fails since the committed views are
-release 1.0's. `lock`, `bench`, `equiv`, `coverage`, `mutants`, `gatesim`,
-`lvs`, `routing`, `antenna`, `clocks`, `power` and `ir` passed; `drc`,
-`goals`, `record`, the shift variant and the project's own scripts had not
-finished. So release 1.0 stays the hand-off, and the current flow needs an
-ECO round that closes these misses before its views replace release 1.0's.
+ran one ECO round and the views, and ended after 12,085 s with SIGNOFF FAIL
+for ipp-func: 26 checks passed (`drc`, `lvs`, `antenna`, `routing`,
+`clocks`, `power`, `ir`, `gatesim`, `mutants`, `coverage`, `equiv` and `lock`
+among them), `goals` stayed open and four failed, and the kit's density deck
+passed on its GDS (`make density`). Its
+global route already differed from release 1.0's, since the larger tap pads
+take TopMetal1 tracks, and the ECO round's own rerouting left misses that its
+repair had not seen: `slack` (setup at slow in `func` misses by 0.849 ns at 9
+endpoints, from `u_lookup.clear_q` to `u_lookup.way_men_q[2]`, TNS -4.874
+ns), `electrical` (8 pins slew 3.19 ns against 2.51, and two nets load 485
+and 450 fF against 300 that the electrical step had read at 221 and 230 fF),
+and `rebuilt` and `record`, since the committed views and record are release
+1.0's. So release 1.0 stays the hand-off, and the ECO now runs two rounds,
+the second repairing on the sign-off's extraction of the first's result.
 
 ## Tools
 
