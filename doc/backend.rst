@@ -293,7 +293,12 @@ Timing ECO
 
 ``make eco`` runs ``flow/eco.tcl`` on the final database of the variant, and
 ``make signoff`` signs off and hands over the ECO round's database (variant
-``base_eco``). Each step of the round is an OpenROAD session of its own:
+``base_eco``). Every incremental global route of the round, and its antenna
+repair, runs with ``-allow_congestion``: without it, global routing took the
+wires off every net that crossed a gcell edge that the new nets overflowed
+and routed them again, round detours that the repair had not seen (run
+record "Rerouted nets and the ECO round"). Each step of the round is an
+OpenROAD session of its own:
 
 1. Prepare. The round renames the nets and buffers that the tree builder
    named after the port bits ``scan_clk[1]`` and ``scan_clk[2]``
@@ -312,7 +317,9 @@ Timing ECO
    (``func`` only), setup repair with the registers held, then hold repair.
    The clock tree and its sinks keep their places, so registers keep their
    size. SRAM input nets are held, since their hold is met by the clock
-   advance.
+   advance. The session sets the placement parasitics source after reading
+   the SPEF, so each net that the resizer makes or changes carries a
+   Steiner-tree estimate instead of counting as an ideal wire.
 4. Check: each mode is timed again once all are repaired.
 5. Route: the nets whose pins changed or moved are routed again with antenna
    repair; any violation that the router leaves stops the round. The rows

@@ -747,7 +747,8 @@ Review of release 1.0
 ---------------------
 
 Release 1.0 was reviewed against the requirements once more. G1 to G6 are
-that review's findings with its failing case.
+that review's findings with its failing case; G7 came from the first sign-off
+run after it.
 
 .. list-table::
    :header-rows: 1
@@ -814,3 +815,23 @@ that review's findings with its failing case.
        No release has been made since release 1.0, so no release run has
        been made with the lock.
      - ``signoff run --only lock`` on a clone of 29be75d
+   * - G7
+     - The first ``make signoff`` after release 1.0 (run flow-29be75d)
+       fails on setup (-0.849 ns in ``func``) and on two loads of 485 and
+       450 fF, all made by the ECO round itself: nets that its repair had
+       read at 74, 221 and 230 fF came out of its routing at 145, 425 and
+       394 fF, and a buf_1 fanout buffer that it added drove 197 fF.
+     - serious
+     - Two causes, found on the build of run flow-f774d70: the incremental
+       global route took the wires off every net crossing an overflowing
+       gcell edge and routed them again (1,211 nets with unchanged pins got
+       new wires in the prepare step alone), and the repair counted its own
+       new nets as ideal wires. The round's global routes and antenna
+       repair now run with ``-allow_congestion``, the repair sessions use
+       the placement parasitics source for the nets that they change, and
+       the round runs twice (fff9f66). No sign-off run has used these
+       changes yet, so the finding stays open.
+     - Run record "Rerouted nets and the ECO round" (net-by-net comparison
+       of the prepare step's database, the prepare step's global route with
+       and without ``-allow_congestion``, the ``func`` repair with and
+       without the parasitics source, trial eco-r)

@@ -55,7 +55,19 @@ proc net_signatures { block } {
 }
 
 # Legalize the new and resized cells only, then take the wires off every net
-# whose pins changed or moved, so that the incremental global route takes them
+# whose pins changed or moved, so that the incremental global route takes them.
+# The incremental global route and antenna repair run with -allow_congestion.
+# Without it, global routing resolves the overflow that the new nets make by
+# taking the wires off every net that crosses an overflowing gcell and routing
+# those nets again: from the flow's final database, the drive buffering of the
+# prepare step released 350 nets and global routing took the wires off 445
+# more, and the prepare step's result had 1,211 nets with unchanged pins but
+# new wires, 23 mm longer in all (u_multicast.copy_entry[39] from 779 to
+# 2,272 um). Their extraction, which the repair steps read, no longer held.
+# With it, the same step leaves those wires alone and 70 gcell edges over
+# capacity for detailed routing to resolve; the prepare step then took 19
+# minutes instead of 115, and 442 nets with unchanged pins got new wires,
+# 637 um longer in all, from detailed routing's repair of its violations.
 proc place_and_release { block masters before what } {
   set locked {}
   foreach inst [$block getInsts] {
@@ -92,7 +104,7 @@ proc route_changed_nets { drc_report antenna_report } {
   detailed_route {*}$route_args
   set rounds 0
   while { [check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
-    repair_antennas
+    repair_antennas -allow_congestion
     detailed_route {*}$route_args
     incr rounds
   }
@@ -207,7 +219,7 @@ if { $step eq "prepare" } {
   }
   utl::info FLW 974 "Buffered $drive_count weak drivers of long wires"
   place_and_release $block $masters $before "Drive buffering"
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
   route_changed_nets 6_0_eco_drive_drc.rpt 6_0_eco_drive_antennas.log
 
   write_db $working
@@ -246,6 +258,14 @@ if { $step eq "route" } {
 # that an earlier mode's repair made has none and counts as an ideal wire,
 # slightly pessimistic for hold. Estimating those first leaves the resizer
 # with mixed parasitics, which repair_design refuses (EST-0104).
+# Without a parasitics source the resizer also counts the nets that it makes
+# or changes in this session as ideal wires. In a trial of the func repair on
+# the flow's final database and SPEF, its buf_1 fanout buffers saw at most
+# 22 fF, the pins alone, and at flow-29be75d one of them drove 197 fF once
+# routed, on the worst setup path. With the placement source the resizer
+# estimates each net that it changes from its Steiner tree (in the same trial
+# the largest fanout net then counts 242 fF, and setup repair added 7
+# buffers), and every other net keeps the sign-off's extraction.
 proc load_mode { mode } {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner [lindex [glob $::env(IPP_ECO_PARASITICS)/${corner}_*.spef] 0]
@@ -254,6 +274,7 @@ proc load_mode { mode } {
   set ::clock_tree_built 1
   read_sdc constraints/ipp_$mode.sdc
   set_propagated_clock [all_clocks]
+  est::set_parasitics_src placement
 }
 
 proc report_mode { mode when } {
@@ -460,7 +481,7 @@ if { $step eq "electrical" } {
   }
   utl::info FLW 975 "Electrical fix: [llength $sram_fixes] SRAM input groups and [llength $driver_fixes] drivers buffered"
   place_and_release $block $masters $before "Electrical fix"
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
   route_changed_nets 6_0_eco_electrical_drc.rpt 6_0_eco_electrical_antennas.log
   write_filled 1
   exit
@@ -522,5 +543,5 @@ repair_timing_helper -hold
 unset_dont_touch $sram_nets
 place_and_release $block $masters $before "Repair in $mode"
 report_mode $mode "after repair"
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 write_db $working
