@@ -7,7 +7,8 @@ Each run that decided something has a record of its own in this folder:
 "Global routing runs", "West column fence and channel ends", "Memory
 groups by channel", "Floorplans at 56%", "Global-route reserves and
 route-13", "Weak drivers, the ECO script and route-14", "The electrical
-step and release 1.0" and "Candidates at 56%" for the flow,
+step and release 1.0", "Candidates at 56%" and "Rerouted nets and the ECO
+round" for the flow,
 and "Function checks" for the sign-off's function checks.
 
 Up to place-5, timing is at the slow corner with 5% OCV and the flow's SDC,
@@ -453,6 +454,22 @@ Area is the standard-cell area without the SRAMs.
      - 0
      - 0 (router), one antenna net, repaired in the ECO round; sign-off drc pass
      - 597,384 before the ECO round, 607,170 after
+   * - flow-f774d70
+     - ECO round 1 (``make signoff`` of f774d70 on a clean clone, stopped by hand after the round's repairs)
+     - +0.059 (``func``, round 1 repair's own figure)
+     -
+     -
+     -
+     - 0 (router)
+     -
+   * - eco-r
+     - ECO, two rounds, and the sign-off's parasitics, slack, electrical and clocks checks (flow/eco.tcl of f88ba88 on flow-f774d70's final database)
+     - -0.226 (``func``, sign-off, 2 endpoints); -0.200 (``shift`` and ``capture``, 1 endpoint)
+     - -0.320
+     - +0.048 (sign-off)
+     - 0 in the base flow; the ECO's global routes left overflow to detailed routing (70 gcell edges in the prepare step)
+     - 0 (router); sign-off drc not run
+     -
 
 From cts-1 on, timing is per mode from the mode's own SDC with propagated
 clocks and placement parasitics, setup at slow and hold at fast, and the area

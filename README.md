@@ -155,6 +155,12 @@ instance for instance and differs from it in these points:
 - The floorplan step can place the SRAMs in the arrangements of the 56%
   trials (`IPP_ARRANGEMENT`) and fence any group of gates by its owner
   (`IPP_FENCES`), one rectangle each.
+- The ECO runs two rounds of repair, routing and electrical fix; its
+  incremental global routes and antenna repair run with `-allow_congestion`,
+  so that nets which a step did not change keep their wires, and its repair
+  sessions estimate the nets that they make or change from placement
+  instead of counting them as ideal wires (design review G7, run record
+  "Rerouted nets and the ECO round").
 
 The flow at the current commit has not been signed off, and its figures are
 not in the targets table. A `make signoff` of 29be75d on a clean clone beside
@@ -171,8 +177,17 @@ endpoints, from `u_lookup.clear_q` to `u_lookup.way_men_q[2]`, TNS -4.874
 ns), `electrical` (8 pins slew 3.19 ns against 2.51, and two nets load 485
 and 450 fF against 300 that the electrical step had read at 221 and 230 fF),
 and `rebuilt` and `record`, since the committed views and record are release
-1.0's. So release 1.0 stays the hand-off, and the ECO now runs two rounds,
-the second repairing on the sign-off's extraction of the first's result.
+1.0's. So release 1.0 stays the hand-off.
+
+Trial eco-r ran the ECO of f88ba88 on the base flow's database of a run of
+the same flow and then the sign-off's `parasitics`, `slack`, `electrical`
+and `clocks` checks: `electrical` and `clocks` pass, and setup at slow still
+misses by 0.226 ns at 2 endpoints in `func` (TNS -0.320 ns) and by 0.200 ns
+at 1 endpoint in `shift` and `capture`, each through buf_1 buffers that the
+ECO's repair inserted and that drive 143 to 155 fF once routed. Its
+prepare step and two rounds took 68 minutes; the prepare step and first
+round of fff9f66's ECO had taken 147 minutes. No `make signoff` has run the
+current flow to the end.
 
 ## Tools
 
