@@ -828,10 +828,12 @@ run after it.
        new wires in the prepare step alone), and the repair counted its own
        new nets as ideal wires. The round's global routes and antenna
        repair now run with ``-allow_congestion``, the repair sessions use
-       the placement parasitics source for the nets that they change, and
-       the round runs twice (fff9f66). No sign-off run has used these
-       changes yet, so the finding stays open.
+       the placement parasitics source for the nets that they change and
+       buffer with buf_2 and up, and the round runs twice (fff9f66). With
+       the first two changes (trial eco-r) setup still missed by 0.226 ns
+       at sign-off; no ``make signoff`` has used the changes yet, so the
+       finding stays open.
      - Run record "Rerouted nets and the ECO round" (net-by-net comparison
        of the prepare step's database, the prepare step's global route with
        and without ``-allow_congestion``, the ``func`` repair with and
-       without the parasitics source, trial eco-r)
+       without the parasitics source, trials eco-r and eco-s)

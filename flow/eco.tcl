@@ -523,6 +523,14 @@ set_dont_touch $sram_nets
 # paths 0.18 ns later than the repair had seen. repair_design cannot buffer the
 # nets of dont_touch registers (RSZ-3006), so its resizes of them are undone.
 set registers [all_registers -cells]
+# Design and setup repair buffer with buf_2 and up. The repair's Steiner
+# estimate of a net is far shorter than its routed wire here, and in trial
+# eco-r the buf_1 fanout buffers and rebuffers of the repair drove 143 to
+# 155 fF once routed, on all three setup misses. Without buf_1 (trial eco-s)
+# the sign-off's extraction of the first round's result read -0.021 ns in
+# func instead of -0.659. Hold repair may still use it.
+set weak_buffers [get_lib_cells */sg13g2_buf_1]
+set_dont_use $weak_buffers
 if { $mode eq "func" } {
   repair_design_helper
   foreach register $registers {
@@ -535,6 +543,7 @@ if { $mode eq "func" } {
 set_dont_touch $registers
 repair_timing_helper -setup
 unset_dont_touch $registers
+unset_dont_use $weak_buffers
 repair_timing_helper -hold
 
 # Only new and resized cells may move while the placement is legalized. The

@@ -470,6 +470,14 @@ Area is the standard-cell area without the SRAMs.
      - 0 in the base flow; the ECO's global routes left overflow to detailed routing (70 gcell edges in the prepare step)
      - 0 (router); sign-off drc not run
      -
+   * - eco-s
+     - ECO round 2 repair (eco-r with buf_1 kept from design and setup repair; stopped unfinished)
+     - -0.021 (``func``, sign-off extraction of round 1's result, 1 endpoint)
+     - -0.021
+     -
+     - as eco-r
+     - 0 (router)
+     -
 
 From cts-1 on, timing is per mode from the mode's own SDC with propagated
 clocks and placement parasitics, setup at slow and hold at fast, and the area

@@ -91,9 +91,10 @@ Changes
 * The repair sessions set the placement parasitics source after reading the
   SPEF, so the nets that the resizer makes or changes carry a Steiner-tree
   estimate, and every other net keeps the sign-off's extraction.
+* Design and setup repair do not use ``sg13g2_buf_1`` (trial eco-s, below).
 
-The two rounds of fff9f66 stay. Neither change has been through a sign-off
-run yet; the trial below is as far as they got.
+The two rounds of fff9f66 stay. None of these changes has been through a
+``make signoff`` yet; the trials below are as far as they got.
 
 Trial eco-r
 -----------
@@ -178,3 +179,21 @@ RSZ-0074 (``Failed to build tree from global routes`` for net
 ``_03077_``, driven by ``_18640_`` on the ``func`` path above, while the
 resizer tried to rebuffer it). With two rounds, the ECO target does not run
 a third.
+
+Trial eco-s
+-----------
+
+Trial eco-s ran the same steps as eco-r with ``flow/eco.tcl`` of a8c7816
+plus the change of the next commit: ``sg13g2_buf_1`` is kept from design
+and setup repair (``set_dont_use``) and given back for hold repair. The
+prepare step repeated eco-r's. In the first round the ``func`` repair
+touched 218 nets (222 in eco-r), and its 14 fanout buffers and 4 of its
+rebuffers were buf_2 where eco-r's were buf_1. The first round's electrical
+fix buffered 55 SRAM input groups and 14 drivers (56 and 16). The sign-off's
+extraction of the first round's result, which the second round's ``func``
+repair reads, gave -0.021 ns at 1 endpoint (TNS -0.021 ns) against -0.659
+ns and TNS -1.213 ns in eco-r; ``shift`` read +0.936 ns against +0.750.
+The second round's repair touched 31 nets. The trial was still in its
+second round when this record was written, so its routed result and the
+sign-off's checks on it are not known.
+

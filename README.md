@@ -159,8 +159,8 @@ instance for instance and differs from it in these points:
   incremental global routes and antenna repair run with `-allow_congestion`,
   so that nets which a step did not change keep their wires, and its repair
   sessions estimate the nets that they make or change from placement
-  instead of counting them as ideal wires (design review G7, run record
-  "Rerouted nets and the ECO round").
+  instead of counting them as ideal wires and buffer with buf_2 and up
+  (design review G7, run record "Rerouted nets and the ECO round").
 
 The flow at the current commit has not been signed off, and its figures are
 not in the targets table. A `make signoff` of 29be75d on a clean clone beside
@@ -186,8 +186,11 @@ misses by 0.226 ns at 2 endpoints in `func` (TNS -0.320 ns) and by 0.200 ns
 at 1 endpoint in `shift` and `capture`, each through buf_1 buffers that the
 ECO's repair inserted and that drive 143 to 155 fF once routed. Its
 prepare step and two rounds took 68 minutes; the prepare step and first
-round of fff9f66's ECO had taken 147 minutes. No `make signoff` has run the
-current flow to the end.
+round of fff9f66's ECO had taken 147 minutes. With buf_1 kept from the
+repair's buffering (trial eco-s), the sign-off's extraction of the first
+round's result read -0.021 ns in `func` instead of eco-r's -0.659 ns; that
+trial had not finished its second round when this was written. No `make
+signoff` has run the current flow to the end.
 
 ## Tools
 
