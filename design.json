@@ -48,7 +48,8 @@
       "+test=mbist",
       "+test=multicast_change",
       "+test=fabric",
-      "+test=axi"
+      "+test=axi",
+      "+test=stalled_cell"
     ]
   },
   "spec": "doc/specification.rst",

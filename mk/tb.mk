@@ -1,5 +1,7 @@
 # Top-level testbench in Verilator, run as the sign-off bench check runs it
-TB_DIR := $(BUILD)/tb
+# TB_DEPTH=16 builds the bench at that recycling depth, in its own folder
+TB_DEPTH ?=
+TB_DIR := $(BUILD)/tb$(if $(TB_DEPTH),_depth$(TB_DEPTH))
 TB_BIN := $(TB_DIR)/obj/Vipp_tb
 TB_SOURCES := tb/ipp_tb.sv $(wildcard tb/*.svh)
 TB_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
@@ -12,7 +14,7 @@ tb-build: $(TB_BIN)
 $(TB_BIN): $(TB_SOURCES) $(RTL_FILES) $(CELL_MODELS) design.json
 	mkdir -p $(TB_DIR)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
-		--timescale 1ns/1ps -DFUNCTIONAL -Itb \
+		--timescale 1ns/1ps -DFUNCTIONAL -Itb $(if $(TB_DEPTH),-DIPP_RECYCLE_DEPTH=$(TB_DEPTH)) \
 		--top-module ipp_tb --Mdir $(TB_DIR)/obj --build-jobs $(TB_THREADS) \
 		$(CELL_MODELS) $(SRAM_MODELS) $(RTL_FILES) tb/ipp_tb.sv > $(TB_DIR)/build.log 2>&1 \
 		|| { tail -40 $(TB_DIR)/build.log; exit 1; }
