@@ -503,7 +503,8 @@ survivors, one needed a better test and two are equivalent.
      - ``test=multicast_change``, "U and V with one copy each in generation
        1, every request granted". On a copy of the RTL with the mutant,
        ``MC_COUNT`` reads 0x00120000 after the traffic drained, in
-       ``make tb`` and from all five starts of ``make tb-xinit``.
+       ``make tb`` and from all five starts of ``make tb-xinit``. The counts
+       now rise at the lookup and have no such term.
    * - 13
      - ``test_mode`` stuck at 0 in ``core_rst_sync_n``
        (``ipp_clock_reset.v``)

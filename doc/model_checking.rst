@@ -107,7 +107,7 @@ Properties
      - from every state, a state with all slots free can be reached (rumur liveness)
      - from every state, a state with all slots free can be reached
    * - multicast count
-     - equals the number of queued or sending multicast slots
+     - equals the number of multicast slots from the lookup to the release of the last copy
      - none
 
 Sizes

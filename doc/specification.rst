@@ -144,10 +144,10 @@ The stage adds one core cycle (8.6 ns) to the core reset's sum and leaves
 After the core reset, and after each memory test, the lookup unit writes zero to
 all 512 sets of the four ways, and the queue manager links all 256 slots into
 the free list. Until both have finished (``STATUS.init_done``) the core takes no
-word from the FIFO, makes no request and holds table commands. The clear is
-needed because the core reset is asserted asynchronously and can cut a table
-write short inside the address hold time of the macro, which leaves a damaged
-entry at an unrelated index.
+word from the FIFO, makes no request and holds the table commands that arrive
+in that time. The clear is needed because the core reset is asserted
+asynchronously and can cut a table write short inside the address hold time of
+the macro, which leaves a damaged entry at an unrelated index.
 
 Units and pipeline
 ------------------
@@ -190,7 +190,7 @@ Units and pipeline
    * - ``u_multicast``
      - ``ipp_multicast``
      - core
-     - enqueue port, copy lists M, recycling buffer, multicast slot counts
+     - enqueue port, copy lists M, recycling buffer, multicast cell counts
    * - ``u_fabric_tx``
      - ``ipp_fabric_tx``
      - core
@@ -245,12 +245,28 @@ payload goes into the cell store as six 64-bit words (words 1 to 6 of the slot).
 Store word k holds line word 2k - 1 in bits [63:32] and line word 2k in bits
 [31:0]. On a hit the lookup passes the slot, its entry and the arriving PT and
 CLP bits to the enqueue port of ``ipp_multicast``, but only once the last payload
-word has been written, so a cell that a flush cuts short never reaches a queue.
-On a miss, or when the FIFO is flushed, the slot is kept and used for the next
-cell. A cell whose first word finds no kept slot and ``free_valid`` low is
-dropped whole without a lookup (``ev_no_slot``). An allocation read ends within a
-few cycles, and the next first word comes at least 13 cycles after a take, so
+word has been written, so a cell that is cut short never reaches a queue. A
+cell is cut short by a FIFO flush, and under ``hold`` as soon as its next word is
+not in the FIFO. On a miss, or when a cell is cut short, the slot is kept and
+used for the next cell, and the words of the cell that come later are discarded.
+A cell whose first word finds no kept slot and ``free_valid`` low is dropped
+whole without a lookup (``ev_no_slot``). An allocation read ends within a few
+cycles, and the next first word comes at least 13 cycles after a take, so
 ``free_valid`` low at that point means that the free list is empty.
+
+A multicast hit is counted in the generation sampled with its lookup read, by a
+pulse two cycles after the compare (``mc_lookup``), and the count is given back
+if the cell is then cut short (``mc_abandon``). ``ipp_multicast`` keeps the two
+counts, which therefore cover every cell from its lookup until its last copy has
+been sent.
+The last cell to sample the old generation does so in the cycle of the
+``CONTROL`` write that changes ``mc_gen``, and its count is in ``mc_count0`` or
+``mc_count1`` seven cycles later. A read of ``MC_COUNT`` that follows that
+write's response samples the counts at least 14 cycles after the write, because
+the response passes the core acknowledge, ``ack_seen`` and ``bvalid`` on
+``aclk``, and the next read waits for ``core_busy_seen`` to clear before it
+reaches the core. Each count holds at most one cell per slot, so it never
+exceeds 256 and its 9 bits cannot wrap.
 
 The enqueue port serves the recycling buffer first and new arrivals second. For a
 unicast cell it writes word 0 of the slot and links the slot into the list of
@@ -379,8 +395,10 @@ background bit), ``bist_compare``, ``bist_expect``. Each unit returns one
 
 Quiesce: each core unit with a pipeline has an input ``hold`` and an output
 ``idle``. With ``hold`` high a unit starts no new work and finishes what it has
-begun; ``idle`` is high when it has nothing in progress. ``restart`` is a pulse
-that returns the unit to its state after reset, without resetting counters.
+begun; ``idle`` is high when it has nothing in progress. The lookup cuts short a
+cell whose next word is not in the FIFO instead of waiting for it, because the
+lane data can pause without limit. ``restart`` is a pulse that returns the unit
+to its state after reset, without resetting counters.
 
 .. list-table:: ``ipp_lane_rx`` (line clock)
    :header-rows: 1
@@ -484,6 +502,9 @@ that returns the unit to its state after reset, without resetting counters.
    * - ``mc_gen``
      - in
      - ``CONTROL.mc_gen``, sampled with the lookup read
+   * - ``mc_lookup``, ``mc_abandon``, ``mc_cell_gen``
+     - out
+     - pulses for a multicast hit that has been counted and for a counted cell that has been cut short, with the generation of either
    * - ``tbl_req``, ``tbl_write``, ``tbl_sel[2:0]``, ``tbl_index[8:0]``, ``tbl_wdata[63:0]``
      - in
      - table command, held until done; this unit serves ``tbl_sel`` 0 to 3
@@ -550,6 +571,9 @@ that returns the unit to its state after reset, without resetting counters.
    * - ``arr_*``
      - in, out
      - new arrivals from ``ipp_lookup``
+   * - ``mc_lookup``, ``mc_abandon``, ``mc_cell_gen``
+     - in
+     - count events from ``ipp_lookup``
    * - ``rec_valid``, ``rec_slot[7:0]``, ``rec_copy[8:0]``
      - in
      - a copy has been sent: queue the next copy of this slot
@@ -570,7 +594,7 @@ that returns the unit to its state after reset, without resetting counters.
      - table command for ``tbl_sel`` 4
    * - ``mc_count0[8:0]``, ``mc_count1[8:0]``
      - out
-     - slots holding multicast cells, per generation
+     - multicast cells counted, per generation
 
 ``RECYCLE_DEPTH`` (16 to 64) sets the recycling buffer's depth.
 

@@ -375,6 +375,11 @@ class Delineator:
                 self._finish(cells, events)
                 self.position += CELL_BYTES
 
+    def abandon(self):
+        """The core gives up the cell being passed on; its later words are discarded."""
+        if self.current is not None:
+            self.current["abandoned"] = True
+
     def _finish(self, cells, events):
         cell = self.current
         self.current = None
@@ -386,7 +391,8 @@ class Delineator:
             events.append("idle")
             return
         events.append("cell")
-        cells.append(cell_words(header + bytes(cell["payload"])))
+        if not cell.get("abandoned"):
+            cells.append(cell_words(header + bytes(cell["payload"])))
 
 
 class LineReceiver:
@@ -793,7 +799,15 @@ class IppModel:
 
     # Fabric side
 
+    def _abandon_partial_cell(self):
+        # The memory test does not wait for a cell that the line has begun, so
+        # the core abandons it as on a line reset.
+        if not self.core.mbist_pending:
+            self.line.delineator.abandon()
+
     def cell_time(self, grants=(), memory_test_cycle=None):
+        if memory_test_cycle is not None:
+            self._abandon_partial_cell()
         result = self.core.cell_time(grants, memory_test_cycle)
         if self.auto_take:
             self.take_cells()
@@ -854,6 +868,7 @@ class IppModel:
             if strb & 1:
                 core.control_mc_gen = (data >> 1) & 1
                 if data & 1:
+                    self._abandon_partial_cell()
                     core.start_memory_test()
         elif offset == 0x00C:
             core.irq_status &= ~data & 0xF

@@ -275,6 +275,7 @@ ruleset c: Conn; p: boolean do
     cells[fill_slot].sent := 0;
     if c = MULTI then
       cells[fill_slot].class := copy_class(0);
+      mc_count := mc_count + 1;
     else
       cells[fill_slot].class := conn_class(c);
     end;
@@ -312,9 +313,6 @@ rule "enqueue arrival"
   arr_valid & rec_n = 0
 ==>
 begin
-  if cells[arr_slot].conn = MULTI then
-    mc_count := mc_count + 1;
-  end;
   push(lists[cells[arr_slot].class], arr_slot);
   arr_valid := false;
   undefine arr_slot;
@@ -498,7 +496,7 @@ var n: Count;
 begin
   n := 0;
   for s: Slot do
-    if occupied(s) & cells[s].conn = MULTI & !(arr_valid & arr_slot = s) then
+    if occupied(s) & cells[s].conn = MULTI then
       n := n + 1;
     end;
   end;

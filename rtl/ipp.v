@@ -146,6 +146,9 @@ module ipp #(
     wire        rec_space;
     wire        mc_release;
     wire        mc_release_gen;
+    wire        mc_lookup;
+    wire        mc_abandon;
+    wire        mc_cell_gen;
     wire [8:0]  mc_count0;
     wire [8:0]  mc_count1;
 
@@ -303,6 +306,9 @@ module ipp #(
         .arr_gen(arr_gen),
         .arr_ready(arr_ready),
         .mc_gen(mc_gen),
+        .mc_lookup(mc_lookup),
+        .mc_abandon(mc_abandon),
+        .mc_cell_gen(mc_cell_gen),
         .tbl_req(tbl_req),
         .tbl_write(tbl_write),
         .tbl_sel(tbl_sel),
@@ -426,6 +432,9 @@ module ipp #(
         .arr_ptclp(arr_ptclp),
         .arr_gen(arr_gen),
         .arr_ready(arr_ready),
+        .mc_lookup(mc_lookup),
+        .mc_abandon(mc_abandon),
+        .mc_cell_gen(mc_cell_gen),
         .rec_valid(rec_valid),
         .rec_slot(rec_slot),
         .rec_copy(rec_copy),

@@ -3,7 +3,8 @@
 // while the payload goes to the cell store in pairs of line words. The way
 // compare runs in the cycle the wrappers' read registers hold the data, and a hit
 // is passed to the enqueue port only once the whole cell has been stored, so a
-// cell cut short by a FIFO flush never reaches a queue.
+// cell cut short by a FIFO flush, or by hold while its next word is missing,
+// never reaches a queue.
 module ipp_lookup (
     input  wire        clk,
     input  wire        rst_n,
@@ -38,6 +39,11 @@ module ipp_lookup (
     output wire        arr_gen,
     input  wire        arr_ready,
     input  wire        mc_gen,
+
+    // multicast counts
+    output wire        mc_lookup,
+    output wire        mc_abandon,
+    output wire        mc_cell_gen,
 
     // table commands
     input  wire        tbl_req,
@@ -84,6 +90,10 @@ module ipp_lookup (
     reg  [3:0]  tbl_read_way_q;
     reg         ev_miss_q;
     reg         ev_no_slot_q;
+    reg         result_q;
+    reg         counted_q;
+    reg         mc_lookup_q;
+    reg         mc_abandon_q;
 
     // way port
     reg  [3:0]  way_men_q;
@@ -121,7 +131,8 @@ module ipp_lookup (
     wire        odd_pop;
     wire        even_pop;
     wire        last_pop;
-    wire        flush_cell;
+    wire        abandon;
+    wire        count_cell;
     wire        write_done;
     wire        close_go;
     wire        clear_last;
@@ -142,7 +153,16 @@ module ipp_lookup (
     assign odd_pop = payload_pop & word_q[0];
     assign even_pop = payload_pop & ~word_q[0];
     assign last_pop = payload_pop & fifo_end;
-    assign flush_cell = fifo_flush & cell_q;
+
+    // A cell is abandoned on a flush, and under hold once its next word is
+    // missing, because the line can pause without limit and the memory test
+    // waits for idle. Its slot is kept and its later words are discarded.
+    assign abandon = cell_q & (fifo_flush | (hold & ~fifo_valid));
+
+    // A multicast hit counts from its lookup result until it is abandoned here
+    // or its last copy has been sent, so that no pause of the line can hide it
+    // from MC_COUNT.
+    assign count_cell = result_q & hit_q & entry_q[0] & cell_q & ~abandon;
 
     // cell close: last payload word written and the arrival register free
     assign write_done = ~pending_valid_q | cs_wr_ready;
@@ -166,6 +186,10 @@ module ipp_lookup (
             arr_valid_q <= 1'b0;
             ev_miss_q <= 1'b0;
             ev_no_slot_q <= 1'b0;
+            result_q <= 1'b0;
+            counted_q <= 1'b0;
+            mc_lookup_q <= 1'b0;
+            mc_abandon_q <= 1'b0;
         end else if (restart) begin
             cell_q <= 1'b0;
             drop_q <= 1'b0;
@@ -177,19 +201,31 @@ module ipp_lookup (
             arr_valid_q <= 1'b0;
             ev_miss_q <= 1'b0;
             ev_no_slot_q <= 1'b0;
+            result_q <= 1'b0;
+            counted_q <= 1'b0;
+            mc_lookup_q <= 1'b0;
+            mc_abandon_q <= 1'b0;
         end else begin
             look_q <= {look_q[1:0], header_go};
             ev_no_slot_q <= header_drop;
             ev_miss_q <= close_go & ~hit_q;
+            result_q <= look_q[2];
+            mc_lookup_q <= count_cell;
+            mc_abandon_q <= abandon & counted_q;
+
+            if (count_cell)
+                counted_q <= 1'b1;
+            else if (abandon | last_pop)
+                counted_q <= 1'b0;
 
             if (header_go)
                 cell_q <= 1'b1;
-            else if (last_pop | flush_cell)
+            else if (last_pop | abandon)
                 cell_q <= 1'b0;
 
             if (header_drop)
                 drop_q <= ~fifo_end;
-            else if ((pop & fifo_end) | fifo_flush)
+            else if ((pop & fifo_end) | fifo_flush | (hold & ~fifo_valid))
                 drop_q <= 1'b0;
 
             if (last_pop)
@@ -199,7 +235,7 @@ module ipp_lookup (
 
             if (header_go)
                 kept_q <= 1'b0;
-            else if (flush_cell | (close_go & ~hit_q))
+            else if (abandon | (close_go & ~hit_q))
                 kept_q <= 1'b1;
 
             if (header_go)
@@ -209,7 +245,7 @@ module ipp_lookup (
 
             if (even_pop)
                 pending_valid_q <= 1'b1;
-            else if (cs_wr_ready | flush_cell)
+            else if (cs_wr_ready | abandon)
                 pending_valid_q <= 1'b0;
 
             if (close_go & hit_q)
@@ -422,6 +458,12 @@ module ipp_lookup (
     assign arr_entry = arr_entry_q;
     assign arr_ptclp = arr_ptclp_q;
     assign arr_gen = arr_gen_q;
+
+    // The generation is that of the cell in progress, which stays in gen_q
+    // for a cycle after it is abandoned.
+    assign mc_lookup = mc_lookup_q;
+    assign mc_abandon = mc_abandon_q;
+    assign mc_cell_gen = gen_q;
 
     // lookup ways
     ipp_sram_512x64 u_way0 (

@@ -1,8 +1,9 @@
 // Enqueue port, copy lists and recycling buffer. Each job takes a recycled copy,
 // or a new arrival when the buffer is empty, reads the copy-list entry if it is
 // multicast, writes word 0 of the slot and then links the slot into its class.
-// The first copy writes word 0 whole and counts the slot in its generation, and a
-// recycled copy keeps PT/CLP and the generation through the write mask.
+// The first copy writes word 0 whole, and a recycled copy keeps PT/CLP and the
+// generation through the write mask. The multicast counts rise at the lookup's
+// result and fall when the lookup abandons the cell or its last copy is sent.
 module ipp_multicast #(
     parameter RECYCLE_DEPTH = 32
 ) (
@@ -18,6 +19,9 @@ module ipp_multicast #(
     input  wire [3:0]  arr_ptclp,
     input  wire        arr_gen,
     output wire        arr_ready,
+    input  wire        mc_lookup,
+    input  wire        mc_abandon,
+    input  wire        mc_cell_gen,
 
     // recycling and release from the transmitter
     input  wire        rec_valid,
@@ -114,8 +118,6 @@ module ipp_multicast #(
     reg  [49:0] out_word_q;
     reg  [5:0]  out_tag_q;
     reg         out_recycled_q;
-    reg         out_first_q;
-    reg         out_gen_q;
 
     // job selection, recycled copies first
     wire        rec_empty;
@@ -124,7 +126,6 @@ module ipp_multicast #(
     wire        select;
     wire        move;
     wire        hd_done;
-    wire        enq_done;
     wire        tbl_issue;
     wire        addr_load;
 
@@ -136,7 +137,6 @@ module ipp_multicast #(
 
     assign move = job_ready_q & ~hd_pending_q & ~enq_pending_q;
     assign hd_done = hd_pending_q & hd_ready;
-    assign enq_done = enq_pending_q & enq_ready;
 
     // Table commands wait for a cycle with no job, because a job holds its
     // copy-list read data in the wrapper register until it can move on.
@@ -251,11 +251,14 @@ module ipp_multicast #(
         end
     end
 
-    // Multicast slot counts. The count events are registered first, because
-    // enq_ready and mc_release come back through the queue manager and the
-    // transmitter from the far side of the die.
+    // Multicast cell counts. The count events are registered first, because
+    // they come from the lookup and from the transmitter on the far side of the
+    // die. An abandon and a release can meet in one cycle, so a count can
+    // fall by two.
     reg count_up0_q;
     reg count_up1_q;
+    reg count_abandon0_q;
+    reg count_abandon1_q;
     reg count_down0_q;
     reg count_down1_q;
 
@@ -263,6 +266,8 @@ module ipp_multicast #(
         if (!rst_n) begin
             count_up0_q <= 1'b0;
             count_up1_q <= 1'b0;
+            count_abandon0_q <= 1'b0;
+            count_abandon1_q <= 1'b0;
             count_down0_q <= 1'b0;
             count_down1_q <= 1'b0;
             count0_q <= 9'd0;
@@ -270,25 +275,22 @@ module ipp_multicast #(
         end else if (restart) begin
             count_up0_q <= 1'b0;
             count_up1_q <= 1'b0;
+            count_abandon0_q <= 1'b0;
+            count_abandon1_q <= 1'b0;
             count_down0_q <= 1'b0;
             count_down1_q <= 1'b0;
             count0_q <= 9'd0;
             count1_q <= 9'd0;
         end else begin
-            count_up0_q <= enq_done & out_first_q & ~out_gen_q;
-            count_up1_q <= enq_done & out_first_q & out_gen_q;
+            count_up0_q <= mc_lookup & ~mc_cell_gen;
+            count_up1_q <= mc_lookup & mc_cell_gen;
+            count_abandon0_q <= mc_abandon & ~mc_cell_gen;
+            count_abandon1_q <= mc_abandon & mc_cell_gen;
             count_down0_q <= mc_release & ~mc_release_gen;
             count_down1_q <= mc_release & mc_release_gen;
 
-            if (count_up0_q & ~count_down0_q)
-                count0_q <= count0_q + 9'd1;
-            else if (count_down0_q & ~count_up0_q)
-                count0_q <= count0_q - 9'd1;
-
-            if (count_up1_q & ~count_down1_q)
-                count1_q <= count1_q + 9'd1;
-            else if (count_down1_q & ~count_up1_q)
-                count1_q <= count1_q - 9'd1;
+            count0_q <= count0_q + {8'd0, count_up0_q} - {8'd0, count_abandon0_q} - {8'd0, count_down0_q};
+            count1_q <= count1_q + {8'd0, count_up1_q} - {8'd0, count_abandon1_q} - {8'd0, count_down1_q};
         end
     end
 
@@ -356,8 +358,6 @@ module ipp_multicast #(
         out_word_q <= job_copy_q ? copy_word : unicast_word;
         out_tag_q <= job_copy_q ? copy_entry[35:30] : job_entry_q[5:0];
         out_recycled_q <= job_recycled_q;
-        out_first_q <= job_copy_q & ~job_recycled_q;
-        out_gen_q <= job_gen_q;
     end
 
     assign hd_valid = hd_pending_q;

@@ -40,6 +40,9 @@ module tb_ipp_lookup;
     wire [34:0] arr_entry;
     wire [3:0]  arr_ptclp;
     wire        arr_gen;
+    wire        mc_lookup;
+    wire        mc_abandon;
+    wire        mc_cell_gen;
     wire        tbl_done;
     wire [63:0] tbl_rdata;
     wire        init_done;
@@ -76,6 +79,7 @@ module tb_ipp_lookup;
     reg  [27:0] c_key [0:MAX_CELLS-1];
     reg  [3:0]  c_ptclp [0:MAX_CELLS-1];
     reg         c_gen [0:MAX_CELLS-1];
+    reg         c_counted [0:MAX_CELLS-1];
     integer     c_slot [0:MAX_CELLS-1];
     reg  [35:0] c_old [0:MAX_CELLS-1];
     reg  [35:0] c_new [0:MAX_CELLS-1];
@@ -90,6 +94,9 @@ module tb_ipp_lookup;
     reg         cur_drop;
     integer     kept_slot;
     integer     last_slot;
+    integer     strays;
+    integer     abandoned;
+    reg         cut;
     reg         expect_no_slot;
 
     // directed entries
@@ -108,6 +115,9 @@ module tb_ipp_lookup;
     integer     n_misses;
     integer     n_no_slot;
     integer     n_flushed;
+    integer     n_abandoned;
+    integer     n_mc_counted;
+    integer     n_mc_abandoned;
     integer     n_table;
     integer     init_cycles;
     integer     cycle;
@@ -139,6 +149,9 @@ module tb_ipp_lookup;
         .arr_gen(arr_gen),
         .arr_ready(arr_ready),
         .mc_gen(mc_gen),
+        .mc_lookup(mc_lookup),
+        .mc_abandon(mc_abandon),
+        .mc_cell_gen(mc_cell_gen),
         .tbl_req(tbl_req),
         .tbl_write(tbl_write),
         .tbl_sel(tbl_sel),
@@ -333,6 +346,8 @@ module tb_ipp_lookup;
                         fail("arrival slot");
                     if (arr_ptclp != c_ptclp[c] || arr_gen != c_gen[c])
                         fail("arrival PT/CLP or generation");
+                    if (arr_entry[0] != c_counted[c])
+                        fail("multicast count at the lookup differs from the arrival");
                     if (!((c_old[c][35] && arr_entry == c_old[c][34:0]) || (c_new[c][35] && arr_entry == c_new[c][34:0])))
                         fail("arrival entry does not match the table");
                     if (c_expect[c] >= 0) begin
@@ -356,14 +371,45 @@ module tb_ipp_lookup;
             if (arr_valid && arr_ready)
                 free_push(arr_slot);
 
-            // FIFO flush abandons the cell being read
-            if (fifo_flush && cur >= 0) begin
+            // multicast count events of the cell in progress
+            if (mc_lookup) begin
+                if (cur < 0 || cur_drop || c_counted[cur])
+                    fail("mc_lookup without a cell to count");
+                else if (mc_cell_gen != c_gen[cur])
+                    fail("mc_lookup generation");
+                else
+                    c_counted[cur] = 1'b1;
+                n_mc_counted = n_mc_counted + 1;
+            end
+            if (mc_abandon) begin
+                if (abandoned < 0 || !c_counted[abandoned])
+                    fail("mc_abandon for a cell not counted");
+                else if (mc_cell_gen != c_gen[abandoned])
+                    fail("mc_abandon generation");
+                n_mc_abandoned = n_mc_abandoned + 1;
+            end
+            if (!mc_abandon && abandoned >= 0 && c_counted[abandoned])
+                fail("counted cell abandoned without mc_abandon");
+            abandoned = -1;
+
+            // A FIFO flush abandons the cell being read, and so does hold once
+            // its next word is missing. The rest of that cell is then discarded.
+            if (fifo_flush)
+                strays = 0;
+            cut = (fifo_flush || (hold && !fifo_valid)) && cur >= 0 && !cur_drop;
+            if ((fifo_flush || (hold && !fifo_valid)) && cur >= 0) begin
                 if (!cur_drop) begin
                     if (kept_slot >= 0)
-                        fail("flush with a slot already kept");
+                        fail("cell abandoned with a slot already kept");
                     kept_slot = c_slot[cur];
-                    n_flushed = n_flushed + 1;
+                    if (fifo_flush)
+                        n_flushed = n_flushed + 1;
+                    else
+                        n_abandoned = n_abandoned + 1;
+                    abandoned = cur;
                 end
+                if (!fifo_flush)
+                    strays = 13 - cur_words;
                 cur = -1;
             end
 
@@ -378,7 +424,12 @@ module tb_ipp_lookup;
             end
 
             // FIFO pops
-            if (fifo_valid && fifo_ready) begin
+            if (fifo_valid && fifo_ready && cur < 0 && strays > 0) begin
+                if (fifo_start)
+                    fail("cell start among the words of an abandoned cell");
+                strays = strays - 1;
+                fifo_rd = fifo_rd + 1;
+            end else if (fifo_valid && fifo_ready) begin
                 if (cur < 0) begin
                     if (!fifo_start)
                         fail("stray word in the bench FIFO");
@@ -389,6 +440,7 @@ module tb_ipp_lookup;
                     c_key[cur] = fifo_data[31:4];
                     c_ptclp[cur] = fifo_data[3:0];
                     c_gen[cur] = mc_gen;
+                    c_counted[cur] = 1'b0;
                     c_old[cur] = lookup_ref(fifo_data[31:4], 1'b0);
                     c_new[cur] = lookup_ref(fifo_data[31:4], 1'b1);
                     c_expect[cur] = next_expect;
@@ -429,7 +481,7 @@ module tb_ipp_lookup;
         arr_valid_d <= arr_valid;
         arr_accept_d <= arr_valid & arr_ready;
         arr_d <= {arr_valid, arr_slot, arr_entry, arr_ptclp, arr_gen};
-        cs_wait_d <= cs_wr_valid & ~cs_wr_ready & ~fifo_flush;
+        cs_wait_d <= cs_wr_valid & ~cs_wr_ready & ~fifo_flush & ~cut;
         cs_d <= {cs_wr_valid, cs_wr_slot, cs_wr_word, cs_wr_data};
     end
 
@@ -718,6 +770,12 @@ module tb_ipp_lookup;
         n_misses = 0;
         n_no_slot = 0;
         n_flushed = 0;
+        n_abandoned = 0;
+        n_mc_counted = 0;
+        n_mc_abandoned = 0;
+        strays = 0;
+        abandoned = -1;
+        cut = 1'b0;
         n_table = 0;
         fifo_wr = 0;
         fifo_rd = 0;
@@ -851,11 +909,11 @@ module tb_ipp_lookup;
         if (free_count + (kept_slot >= 0) != 256)
             fail("slots lost");
 
-        $display("cells %0d: arrivals %0d, misses %0d, no slot %0d, flushed %0d; table commands %0d",
-                 cells_popped, n_arrivals, n_misses, n_no_slot, n_flushed, n_table);
-        if (n_arrivals < 1000 || n_misses < 50 || n_no_slot < 5 || n_flushed < 3)
+        $display("cells %0d: arrivals %0d, misses %0d, no slot %0d, flushed %0d, abandoned under hold %0d; multicast counted %0d, abandoned %0d; table commands %0d",
+                 cells_popped, n_arrivals, n_misses, n_no_slot, n_flushed, n_abandoned, n_mc_counted, n_mc_abandoned, n_table);
+        if (n_arrivals < 1000 || n_misses < 50 || n_no_slot < 5 || n_flushed < 3 || n_abandoned < 1 || n_mc_abandoned < 1)
             fail("random traffic too thin");
-        if (cells_popped != n_arrivals + n_misses + n_no_slot + n_flushed)
+        if (cells_popped != n_arrivals + n_misses + n_no_slot + n_flushed + n_abandoned)
             fail("cells unaccounted for");
         if (errors == 0)
             $display("RESULT PASS tb_ipp_lookup");

@@ -20,6 +20,9 @@ module tb_ipp_multicast;
     reg  [34:0] arr_entry;
     reg  [3:0]  arr_ptclp;
     reg         arr_gen;
+    reg         mc_lookup;
+    reg         mc_abandon;
+    reg         mc_cell_gen;
     reg         rec_valid;
     reg  [7:0]  rec_slot;
     reg  [8:0]  rec_copy;
@@ -65,6 +68,9 @@ module tb_ipp_multicast;
         .arr_ptclp(arr_ptclp),
         .arr_gen(arr_gen),
         .arr_ready(arr_ready),
+        .mc_lookup(mc_lookup),
+        .mc_abandon(mc_abandon),
+        .mc_cell_gen(mc_cell_gen),
         .rec_valid(rec_valid),
         .rec_slot(rec_slot),
         .rec_copy(rec_copy),
@@ -129,6 +135,8 @@ module tb_ipp_multicast;
 
     integer     count_ref [0:1];
     integer     count_lag [0:1];
+    integer     looked_up [0:1];
+    integer     n_abandoned;
     integer     errors;
     integer     cycle;
     integer     n_unicast;
@@ -164,7 +172,7 @@ module tb_ipp_multicast;
         cycle = cycle + 1;
         if (rst_n) begin
             // the unit registers its count events, so MC_COUNT follows a cycle late
-            if (mc_count0 != count_lag[0] || mc_count1 != count_lag[1])
+            if (mc_count0 !== count_lag[0] || mc_count1 !== count_lag[1])
                 fail("MC_COUNT differs from the model");
             count_lag[0] = count_ref[0];
             count_lag[1] = count_ref[1];
@@ -229,10 +237,8 @@ module tb_ipp_multicast;
                     if (enq_tag != slot_entry[s][6:1])
                         fail("unicast enqueue tag");
                 end
-                if (slot_origin[s] == 1) begin
-                    count_ref[slot_gen[s]] = count_ref[slot_gen[s]] + 1;
+                if (slot_origin[s] == 1)
                     n_first = n_first + 1;
-                end
                 if (slot_origin[s] == 0)
                     n_unicast = n_unicast + 1;
                 if (slot_origin[s] == 2) begin
@@ -246,6 +252,10 @@ module tb_ipp_multicast;
                 class_count[c] = class_count[c] + 1;
             end
 
+            if (mc_lookup)
+                count_ref[mc_cell_gen] = count_ref[mc_cell_gen] + 1;
+            if (mc_abandon)
+                count_ref[mc_cell_gen] = count_ref[mc_cell_gen] - 1;
             if (mc_release)
                 count_ref[mc_release_gen] = count_ref[mc_release_gen] - 1;
             if (!rec_space)
@@ -301,8 +311,11 @@ module tb_ipp_multicast;
         end
     end
 
-    // arrivals from the lookup
+    // Arrivals from the lookup. A multicast arrival is counted by the lookup
+    // before it is offered, and other counted cells are abandoned later, at
+    // most one count event per cycle as the lookup gives them.
     integer free_slot;
+    integer g;
     reg     arr_ready_seen;
 
     always @(posedge clk)
@@ -310,6 +323,8 @@ module tb_ipp_multicast;
 
     always @(posedge clk) begin
         #1;
+        mc_lookup = 1'b0;
+        mc_abandon = 1'b0;
         if (arr_valid && arr_ready_seen)
             arr_valid = 1'b0;
         if (traffic_on && !arr_valid && ($random(seed) & 15) == 0) begin
@@ -324,9 +339,23 @@ module tb_ipp_multicast;
                 arr_gen = $random(seed);
                 arr_entry = {$random(seed), $random(seed)};
                 arr_entry[0] = (($random(seed) & 1) == 0);
-                if (arr_entry[0])
+                if (arr_entry[0]) begin
                     arr_entry[15:7] = list_head[{$random(seed)} % LISTS];
+                    mc_lookup = 1'b1;
+                    mc_cell_gen = arr_gen;
+                end
             end
+        end
+        g = $random(seed) & 1;
+        if (!mc_lookup && looked_up[g] > 0 && (!traffic_on || ($random(seed) & 31) == 0)) begin
+            mc_abandon = 1'b1;
+            mc_cell_gen = g;
+            looked_up[g] = looked_up[g] - 1;
+            n_abandoned = n_abandoned + 1;
+        end else if (!mc_lookup && traffic_on && looked_up[g] < 3 && ($random(seed) & 31) == 0) begin
+            mc_lookup = 1'b1;
+            mc_cell_gen = g;
+            looked_up[g] = looked_up[g] + 1;
         end
     end
 
@@ -408,6 +437,9 @@ module tb_ipp_multicast;
             end
             if (n >= 20000)
                 fail("traffic never drained");
+            repeat (20) @(posedge clk);
+            if (mc_count0 !== 9'd0 || mc_count1 !== 9'd0)
+                fail("MC_COUNT not zero with the traffic drained");
         end
     endtask
 
@@ -430,6 +462,9 @@ module tb_ipp_multicast;
         count_ref[1] = 0;
         count_lag[0] = 0;
         count_lag[1] = 0;
+        looked_up[0] = 0;
+        looked_up[1] = 0;
+        n_abandoned = 0;
         ready_pct = 0;
         traffic_on = 1'b0;
         sending_on = 1'b0;
@@ -447,6 +482,9 @@ module tb_ipp_multicast;
         arr_entry = 35'd0;
         arr_ptclp = 4'd0;
         arr_gen = 1'b0;
+        mc_lookup = 1'b0;
+        mc_abandon = 1'b0;
+        mc_cell_gen = 1'b0;
         rec_valid = 1'b0;
         rec_slot = 8'd0;
         rec_copy = 9'd0;
@@ -531,6 +569,8 @@ module tb_ipp_multicast;
         count_ref[1] = 0;
         count_lag[0] = 0;
         count_lag[1] = 0;
+        looked_up[0] = 0;
+        looked_up[1] = 0;
         ready_pct = 0;
         @(posedge clk);
         if (!rec_space || mc_count0 != 0 || mc_count1 != 0 || !idle)
@@ -541,9 +581,9 @@ module tb_ipp_multicast;
                 fail("work left over after restart");
         end
 
-        $display("unicast %0d, first copies %0d, recycled %0d, sent %0d, table commands %0d, cycles with a full buffer %0d",
-                 n_unicast, n_first, n_recycled, n_sent, n_table, n_full);
-        if (n_unicast < 500 || n_first < 500 || n_recycled < 500 || n_full < 10)
+        $display("unicast %0d, first copies %0d, recycled %0d, sent %0d, abandoned %0d, table commands %0d, cycles with a full buffer %0d",
+                 n_unicast, n_first, n_recycled, n_sent, n_abandoned, n_table, n_full);
+        if (n_unicast < 500 || n_first < 500 || n_recycled < 500 || n_abandoned < 100 || n_full < 10)
             fail("traffic too thin");
         if (errors == 0)
             $display("RESULT PASS tb_ipp_multicast");

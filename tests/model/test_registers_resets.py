@@ -107,6 +107,20 @@ class MemoryTestTest(unittest.TestCase):
         self.assertEqual(sorted(model.core.free), list(range(m.SLOTS)))
         self.assertEqual(model.core.cell_time_index, 0)
 
+    def test_partly_received_cell_is_abandoned(self):
+        model = connected_model([CONNECTION])
+        cycles = m.lane_streams(m.scramble_cells(plain_cells(10, 1, 10)))
+        # stop the lanes 20 bytes into the last cell
+        stop = (53 * 9 + 20) // 4
+        model.drive(cycles[:stop])
+        self.assertEqual(model.core.counters["CNT_RX_CELLS"], 2)
+        model.write(0x004, 0x1)
+        self.assertEqual(model.read(0x008) & 0x30, 0x20)
+        model.drive(cycles[stop:])
+        self.assertEqual(model.core.counters["CNT_RX_CELLS"], 3)
+        self.assertEqual(model.core.counters["CNT_MISS"], 0)
+        self.assertEqual(model.read(0x030), 0)
+
     def test_no_cell_taken_while_pending(self):
         model = connected_model([CONNECTION])
         model.core.arrive(unicast_cell(1, 10))
