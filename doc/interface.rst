@@ -46,6 +46,11 @@ three clocks running, is 16 cycles of its own clock. This covers the release
 of the ingress FIFO (2 cycles of the other clock), the clearing of that side's
 pointer (1 cycle) and its four-stage pointer synchronizer, with margin.
 
+Every reset needs all three clocks running, with one exception. ``line_clk``
+is the deframer's recovered clock and can stop, and while it is stopped
+``line_rst_n`` must be held asserted. It is released no sooner than 16 line
+cycles after ``line_clk`` runs again.
+
 What a reset of one domain alone does:
 
 .. list-table::
@@ -57,16 +62,19 @@ What a reset of one domain alone does:
      - Lane alignment and cell delineation return to their start (unaligned, HUNT)
        and the ingress FIFO is emptied. The core side abandons a cell that it has
        begun to read and reuses its slot. Cells already stored and queued are
-       kept and sent. Lane bytes are ignored while the reset is asserted. After
-       the release the FIFO accepts data only from the start of a cell.
+       kept and sent. Lane bytes are ignored while the reset is asserted, and
+       the events of bytes that reached the pins within 13 line cycles before
+       the assertion, lane skew included, may be lost uncounted. After the
+       release the FIFO accepts data only from the start of a cell.
    * - ``core_rst_n``
      - Every queue is emptied and every stored cell is lost. All counters and
        registers return to their reset values. The ingress FIFO is emptied and
        the line side drops the cell that it is writing, then starts again at the
        next cell. After the release the block clears all four lookup ways (512
        cycles) and rebuilds the free list, and accepts no cell, table command or
-       fabric grant until ``STATUS.init_done`` is 1. Software must then load the
-       lookup table and the copy lists again. The AXI slave sees the reset two
+       fabric grant until ``STATUS.init_done`` is 1 (a grant in that time is
+       counted in ``CNT_GRANT_IGN``). Software must then load the lookup table
+       and the copy lists again. The AXI slave sees the reset two
        ``aclk`` cycles after ``core_rst_n`` falls. A transfer that it has
        accepted and not yet answered is then answered with SLVERR, and a read
        returns 0. A response that became valid within those two cycles stays
@@ -75,11 +83,13 @@ What a reset of one domain alone does:
        no AXI transfer is accepted until the core reset has ended.
    * - ``aresetn``
      - The AXI slave drops every transfer in progress and returns to idle, with
-       every READY and VALID output low while the reset is asserted. A table
-       command already passed to the core completes there, and its response is
-       not given. After the release the slave takes no transfer until that
-       command has completed. Registers and counters, which are in the core
-       domain, keep their values.
+       every READY and VALID output low while the reset is asserted. A write
+       whose handshake came at least one ``aclk`` cycle before ``aresetn``
+       falls is carried out, a table command to its end, without a response.
+       One cut within that cycle may or may not be. After the release the slave
+       takes no transfer until a table command still in the core has
+       completed. Registers and counters, which are in the core domain, keep
+       their values.
 
 Line interface (west edge, ``line_clk``)
 ----------------------------------------
@@ -140,8 +150,9 @@ ITU-T I.432.1, section "Cell delineation algorithm", with ALPHA = 7 and DELTA = 
 
 The HEC is the CRC-8 of the four header bytes (generator x^8 + x^2 + x + 1) with
 0x55 added. In SYNC, the receiver is in correction mode after a correct HEC: a
-single-bit header error is corrected, the cell is kept and counted
-(``CNT_HEC_CORR``), and the receiver changes to detection mode. In detection mode
+single-bit error anywhere in the five header bytes, the HEC byte included, is
+corrected, the cell is kept and counted (``CNT_HEC_CORR``), and the receiver
+changes to detection mode. In detection mode
 and for any multi-bit error, a cell with an incorrect HEC is discarded and counted
 (``CNT_HEC_DISC``). Any incorrect HEC in correction mode, corrected or not,
 changes to detection mode, and a correct HEC returns to correction mode. A
@@ -230,9 +241,11 @@ in network order and bits [7:0] (plane 0) its last. The words are:
      - the 48 payload bytes, in order
 
 With a backlog and every request granted, one cell is sent every cell time.
-Cells of one connection leave in the order in which they arrived. A multicast
-cell is sent once per entry of its copy list, in the order of the list; copy k+1
-is queued only after copy k has been sent.
+Cells of one connection leave in the order in which they arrived as long as the
+class in its routing tag stays the same. After a table write that moves a
+connection to another class, its cells still queued in the old class can leave
+after later ones. A multicast cell is sent once per entry of its copy list, in
+the order of the list; copy k+1 is queued only after copy k has been sent.
 
 AXI4-Lite slave (south edge, ``aclk``)
 --------------------------------------
@@ -253,8 +266,13 @@ shows its effect.
 A write to ``TABLE_CMD`` is answered only when the table access has completed, so
 the response means that the entry has been written, or that ``TABLE_DATA_LO`` and
 ``TABLE_DATA_HI`` hold the entry that was read. Before ``STATUS.init_done`` is 1
-the command waits. A write that leaves bits [1:0] at 0, or does not enable byte 0
-in ``axi_wstrb``, starts no command and is answered at once.
+the command waits. A command to a lookup way or the copy list that is written
+while a memory test is pending or running waits for the end of the test, and
+one to a lookup way also for the clear after it. With an idle datapath its
+response comes at most 5,651 core cycles (48.4 µs) after ``mbist_done`` falls
+at the start of the test, and the slave takes no other transfer meanwhile. A
+write that leaves bits [1:0] at 0, or does not enable byte 0 in ``axi_wstrb``,
+starts no command and is answered at once.
 
 Register map
 ~~~~~~~~~~~~
@@ -316,12 +334,12 @@ Register map
      - ``MC_COUNT``
      - RO
      - 0
-     - [8:0] slots holding multicast cells of generation 0; [24:16] of generation 1. A slot counts from the enqueue of its first copy until its last copy has been sent.
+     - [8:0] multicast cells of generation 0; [24:16] of generation 1. A cell counts in the generation that its lookup read sampled, from that read until its last copy has been sent or the cell is abandoned. A read that follows the response to the ``CONTROL`` write that changed ``mc_gen`` includes every cell of the old generation.
    * - 0x100
      - ``CNT_RX_CELLS``
      - RO
      - 0
-     - cells with a good header found in SYNC
+     - cells with a good header found in SYNC, idle cells not included
    * - 0x104
      - ``CNT_HEC_CORR``
      - RO
@@ -378,6 +396,8 @@ Register map
      - 0
      - losses of cell delineation
 
+Bits not listed read 0, and writes to them are ignored.
+
 Counters are 32 bits, wrap round, count in the core domain and are cleared only
 by the core reset. Events of the line domain reach them a few core cycles late.
 
@@ -403,7 +423,8 @@ The set of a key is the exclusive OR of its bits [8:0], [17:9], [26:18] and bit
 27 (in bit 0 of the result), where the key is VPI followed by VCI (VCI in bits
 [15:0]). A cell is looked up in the four ways of its set; the first valid way,
 counting from way 0, whose key matches is used. A miss discards the cell. A
-cell that finds the free list empty is dropped without a lookup and counted in
+cell that finds no free slot (the free list empty and no slot kept from a
+missed or abandoned cell) is dropped without a lookup and counted in
 ``CNT_NO_SLOT`` only.
 
 Copy-list entry (table 4):
@@ -422,7 +443,7 @@ Copy-list entry (table 4):
    * - [20]
      - last: this copy is the last of the list
    * - [19:0]
-     - zero
+     - not used, stored as written
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -474,7 +495,7 @@ Test and memory test (south edge)
      - chain c belongs to group c / 2
    * - ``mbist_start``
      - in
-     - a rising edge starts the memory test (synchronized to ``core_clk``); a pin that is already high when the core reset ends starts nothing
+     - A rising edge starts the memory test. The pin is synchronized to ``core_clk`` and must stay high for at least two ``core_clk`` cycles, and low for at least two before the next rising edge. A pin that is already high when the core reset ends starts nothing.
    * - ``mbist_done``, ``mbist_fail``
      - out
      - levels, as ``STATUS.mbist_done`` and ``STATUS.mbist_fail``
@@ -486,10 +507,17 @@ and the internal resets are released. Modes change only with all clocks stopped.
 The memory test waits until the datapath is idle: no new cell is taken from the
 ingress FIFO, no new request is made, and a granted cell is sent to the end. A
 request made before the test was asked for is still served if its grant comes in
-the window. ``mbist_done`` and ``mbist_fail`` fall when a test starts. It
-then runs March C- over all ten SRAMs together and sets ``mbist_done``, with
-``mbist_fail`` if any read differed. Afterwards the datapath starts again as after
+the window. A cell that the core has begun to read is finished while its words
+keep arriving, and is abandoned, as on a line reset, as soon as its next word is
+missing from the ingress FIFO. The words of it that come later are discarded
+like any word outside a cell, so a pause of the lanes never holds the test back.
+``mbist_done`` and ``mbist_fail`` fall when a test starts. It then runs March C-
+over all ten SRAMs together and sets ``mbist_done``, with ``mbist_fail`` if any
+read differed. Afterwards the datapath starts again as after
 a core reset: the queues are empty, the free list is rebuilt and every lookup
 entry reads as invalid. March C- ends on zeros, so every copy-list entry reads 0
-too, and ``MC_COUNT`` reads 0 because no slot holds a cell. Counters and
+too, and ``MC_COUNT`` reads 0 because no cell is held. Counters and
 registers keep their values.
+
+``STATUS.init_done`` stays 1 during the test and is 0 during the clear after it,
+and the cell time and the start class then start again as after a core reset.
