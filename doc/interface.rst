@@ -507,10 +507,11 @@ and the internal resets are released. Modes change only with all clocks stopped.
 The memory test waits until the datapath is idle: no new cell is taken from the
 ingress FIFO, no new request is made, and a granted cell is sent to the end. A
 request made before the test was asked for is still served if its grant comes in
-the window. A cell that the core has begun to read is finished while its words
-keep arriving, and is abandoned, as on a line reset, as soon as its next word is
-missing from the ingress FIFO. The words of it that come later are discarded
-like any word outside a cell, so a pause of the lanes never holds the test back.
+the window. A cell that the core has begun to read is finished only while its
+next word is already in the ingress FIFO, and is abandoned, as on a line reset,
+in the first cycle in which that word is missing. At line rate this is usually
+within a few cycles. The words of it that come later are discarded like any
+word outside a cell, so a pause of the lanes never holds the test back.
 ``mbist_done`` and ``mbist_fail`` fall when a test starts. It then runs March C-
 over all ten SRAMs together and sets ``mbist_done``, with ``mbist_fail`` if any
 read differed. Afterwards the datapath starts again as after
