@@ -532,7 +532,55 @@ chains, so no RTL run can see this.
 
 Mutant 24 is equivalent for any input. The class of a cell is bits [5:4] of its
 tag, and list 3 takes ``enq_tag`` into ``head_tag_q`` only for an enqueue to
-list 3, in which bit 5 is already 1.
+list 3, in which bit 5 is already 1. In the draw of the current RTL (commit
+aa42940) mutants 13 and 23 survive, and 23 is this same change.
+
+The draws of seeds 2 and 3 (``signoff run signoff/ipp.toml --only mutants
+--seed N`` on the bench of commit 568b270 and the RTL of aa42940) pass, with
+27 and 28 of 30 caught over all modules and 18 of 20 in control logic each.
+On the bench of 7b4abbb the draw of seed 2 caught only 25 of 30, and the
+checks of ``test=delineation``, ``test=axi`` and ``test=mbist`` added in
+568b270 answer three of its survivors and one of seed 3. Those left were read
+against the RTL, and none was run with a test of its own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Draw, mutant
+     - Change
+     - Why no test shows it
+   * - seed 2, 19
+     - a bit of the HUNT offset in ``ipp_cell_delineate``
+     - Equivalent. In HUNT the offset is read only where a tracking state
+       needs it, and every exit from HUNT writes it from ``found_offset``.
+   * - seed 2, 13
+     - ``bist_in_range`` inverted in the 256x16 wrapper
+     - Equivalent. The link memory's half of the test moves to the other 256
+       addresses, but the macro sees the same words in the same order, and
+       March C- still ends on zeros.
+   * - seed 2, 7, 105; seed 3, 109
+     - clock-gate enable terms of the recycling entries in ``ipp_multicast``
+     - 7 acts only while the core reset is asserted or in scan shift, which
+       the scan-shift and gate-level runs cover. 105 and 109 keep one entry's
+       gate open, so it reloads a register that no output reads before the
+       next move.
+   * - seed 2, 107
+     - ``wr_stopped`` never reset in the ingress FIFO
+     - Equivalent. It differs only during a line reset and the cycle after,
+       when the delineator offers no word and no event.
+   * - seed 3, 14
+     - stage 2 of the FIFO-drop event synchronizer inverted
+     - Equivalent. It flips the toggle's polarity only, and the one false
+       edge after a core reset comes while the read side is stopped.
+   * - seed 3, 29
+     - bit 5 of the read pointer's stop value
+     - Not visible at zero delay. It gives a two-bit Gray step at the first
+       pop, which only a crossing check or a timed gate-level run can see.
+   * - seed 3, 95
+     - ``cell_done_q`` stuck at 1 in ``ipp_fabric_tx``
+     - The slot returns two cycles early. The interface does not state when
+       a slot returns, so no check of the bench can rest on it.
 
 Floorplan review at 56%
 -----------------------
