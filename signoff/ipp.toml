@@ -136,9 +136,9 @@ reason = "The memory-test start pin is asynchronous. It passes two core_clk flop
 # Ingress FIFO between line_clk and core_clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ingress_fifo.wr_gray", "u_ingress_fifo.rd_gray", "u_ingress_fifo.rd_ptr[5]"]
+from = ["u_ingress_fifo.wr_gray", "u_ingress_fifo.rd_gray"]
 stages = 4
-reason = "Write and read pointers in Gray code, each bit through four flops of the other clock, two more than the reset flags so that a flag always arrives before a pointer change from the same reset. rd_ptr[5] is the read pointer's Gray bit 5, which synthesis merged with the equal binary bit."
+reason = "Write and read pointers in Gray code, each bit through four flops of the other clock, two more than the reset flags so that a flag always arrives before a pointer change from the same reset."
 
 [[crossing]]
 scheme = "synchroniser"
