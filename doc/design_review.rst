@@ -880,8 +880,10 @@ run after it.
        the placement parasitics source for the nets that they change and
        buffer with buf_2 and up, and the round runs twice (fff9f66). With
        the first two changes (trial eco-r) setup still missed by 0.226 ns
-       at sign-off; no ``make signoff`` has used the changes yet, so the
-       finding stays open.
+       at sign-off. Run flow-b352dcd, the first ``make signoff`` with all
+       of them (and the RTL of aa42940), misses setup by 0.127 ns through
+       buf_1 buffers that the base flow's placement repair built, which the
+       ECO leaves in place, so the finding stays open.
      - Run record "Rerouted nets and the ECO round" (net-by-net comparison
        of the prepare step's database, the prepare step's global route with
        and without ``-allow_congestion``, the ``func`` repair with and

@@ -7,8 +7,8 @@ Each run that decided something has a record of its own in this folder:
 "Global routing runs", "West column fence and channel ends", "Memory
 groups by channel", "Floorplans at 56%", "Global-route reserves and
 route-13", "Weak drivers, the ECO script and route-14", "The electrical
-step and release 1.0", "Candidates at 56%" and "Rerouted nets and the ECO
-round" for the flow,
+step and release 1.0", "Candidates at 56%", "Rerouted nets and the ECO
+round" and "Stalled cells, multicast counts and run flow-b352dcd" for the flow,
 and "Function checks" for the sign-off's function checks.
 
 Up to place-5, timing is at the slow corner with 5% OCV and the flow's SDC,
@@ -478,6 +478,14 @@ Area is the standard-cell area without the SRAMs.
      - as eco-r
      - 0 (router)
      -
+   * - flow-b352dcd
+     - sign-off (``make signoff`` of b352dcd, RTL aa42940, on a clean clone, two ECO rounds, 16,537 s, SIGNOFF FAIL: slack, electrical, clocks, crossings, rebuilt, record)
+     - -0.127 (``func``, sign-off, 2 endpoints); +0.379 (``shift`` and ``capture``)
+     - -0.153
+     - +0.050 (sign-off)
+     - 0
+     - 0 (router); sign-off drc, lvs and antenna pass
+     - 607,154 after the ECO
 
 From cts-1 on, timing is per mode from the mode's own SDC with propagated
 clocks and placement parasitics, setup at slow and hold at fast, and the area

@@ -17,39 +17,49 @@ signal layers Metal2 to TopMetal1.
 
 ## Targets
 
-The figures below are those of release 1.0, built by one `make signoff` from
-a clean clone of commit 48341cd (the flow from synthesis to GDS, the timing
-ECO round, the hand-off views, the `signoff` command and the project's own
-scripts) in 2 h 23 min at 8 threads. The sign-off's verdict on it is
-SIGNOFF OPEN for both variants, `ipp-func` and `ipp-shift`: every check
-passes except the outline goal, which stands in `signoff/pending` with its figure and cause,
-so the block is not signed off. The same database was built first as trial
-eco-5 at commit 883f12a, whose `--record` runs wrote `runs/signoff.csv`. The
-run record is "The electrical step and release 1.0" in `runs/`.
+The block is not signed off. The third column gives release 1.0, the
+hand-off, built by one `make signoff` from a clean clone of commit 48341cd
+(the flow from synthesis to GDS, the timing ECO round, the hand-off views,
+the `signoff` command and the project's own scripts) in 2 h 23 min at 8
+threads. The sign-off's verdict on it is SIGNOFF OPEN for both variants,
+`ipp-func` and `ipp-shift`: every check passes except the outline goal. The
+same database was built first as trial eco-5 at commit 883f12a, whose
+`--record` runs wrote `runs/signoff.csv`, and its run record is "The
+electrical step and release 1.0" in `runs/`.
 
-| Target | Specification | Measured | Commit, run |
-|---|---|---|---|
-| Setup at slow with OCV, `func` | met | +0.087 ns (`u_axi_regs.counter[9]`); +1.918 ns at typical, +2.416 ns at fast | 48341cd, release 1.0 |
-| Setup at slow, `shift` and `capture` | met | +0.239 ns; test-mode output budgets met | 48341cd, release 1.0 |
-| Hold at slow, typical and fast | met | met in every mode at every corner, worst +0.034 ns | 48341cd, release 1.0 |
-| Slew, capacitance and fanout | within the Liberty limits | none over at any corner; worst slew 0.573 ns against 0.595 at an SRAM input at slow, worst load 59.3 fF against 64 at an SRAM output | 48341cd, release 1.0 |
-| Routing | Metal1 to TopMetal1, clean | no violation, no TopMetal2 shape | 48341cd, release 1.0 |
-| DRC, LVS, antennas | clean | pass, pass, pass; the kit's stricter antenna count gives four nets at 200.9 to 208.9 against 200; the hand-off GDS of release 1.0 misses the kit's density rules, which the fill of 15fb4dc meets on the same database | 48341cd, release 1.0; eco-5 |
-| Clock-pin slew | 150 ps at typical (the command's) | 53 ps, no pin over | 48341cd, release 1.0 |
-| Port skew | 0.5 ns in `func` (the command's), 3% of 40 ns in the test modes | 0.416 ns in `func` (core_clk), 0.405 ns in the test modes (`scan_clk2`) | 48341cd, release 1.0 |
-| Cells | about 32,000 (at most 64,000) | 18,720 synthesized, `RECYCLE_DEPTH` 64 | 48341cd, release 1.0 |
-| Standard-cell area | | 609,729 µm² after the ECO round | 48341cd, release 1.0 |
-| Utilization at start | 56% | 44.0% (pending) | 48341cd, release 1.0 |
-| Outline | 1.6:1, at most 2,300,000 µm² (56%), fixed at RTL freeze | 2,016.00 by 1,260.00 µm, 2,540,160 µm² (pending); at the 56% outline of 1,915.20 by 1,195.74 µm no floorplan routes: the best, tm11, ends global routing with 485 of overflow | 48341cd, release 1.0; 47be6bc, tm11 |
-| Receive rate | at most 13.25 line clocks per cell | 13.25 | 48341cd, release 1.0 |
-| Transmit rate | at most 18 core cycles per cell | 18.00 | 48341cd, release 1.0 |
-| Scan chains | eight, two per group, lengths within 2% | 636 to 639 flops (0.47%), groups of 1,274 and 1,275, five lockup latches, one idle register per SRAM off the chains; the chain check and the scan-shift simulation pass on the final database | 48341cd, release 1.0 |
-| Hold buffers | under 8% of standard-cell area | 3.35% (20,412 µm²), 0.05% on SRAM inputs | 48341cd, release 1.0 |
-| Static IR drop, `func` | 2% at 1.25 times peak (1.6% at peak) | VDD 0.225% (2.70 mV), VSS 0.226% (2.71 mV) at 26.25 mW over the workload's full-rate window (20 to 48 µs); maps `runs/ir/ir_func_*.png` | 48341cd, release 1.0 |
-| Static IR drop, `shift` | 2% at 1.25 times peak (1.6% at peak) | VDD 0.180% (2.16 mV), VSS 0.170% (2.04 mV) at 27.09 mW over the random-pattern part of `test=shift` (161 to 323 µs); maps `runs/ir/ir_shift_*.png` | 48341cd, release 1.0 |
-| Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches (451 of 452: an AXI write accepted while the core is not running) | 48341cd, release 1.0 |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (survivors 13 and 24 shown equivalent in the design review), 20 of 20 | 48341cd, release 1.0 |
-| Gate-level simulation | the command's items | 22 of 22 | 48341cd, release 1.0 |
+The last column gives run flow-b352dcd, one `make signoff` of commit b352dcd
+(the RTL of aa42940, with the two mends described under "RTL freeze") from a
+clean clone at 8 threads, which took 4 h 36 min. Its verdict is SIGNOFF FAIL
+for `ipp-func`, with 24 checks passing: setup in `func`, one clock-gate load,
+port skew in `func` and the Gray-pointer entry of the crossings
+configuration fail, and `rebuilt` and `record` fail because the committed
+views and record are release 1.0's. These five stand in `signoff/pending`
+with their figures, and the crossings entry is corrected at e3d9376 (run
+record "Stalled cells, multicast counts and run flow-b352dcd").
+
+| Target | Specification | Release 1.0 | Commit, run | flow-b352dcd (b352dcd, RTL aa42940) |
+|---|---|---|---|---|
+| Setup at slow with OCV, `func` | met | +0.087 ns (`u_axi_regs.counter[9]`); +1.918 ns at typical, +2.416 ns at fast | 48341cd, release 1.0 | -0.127 ns at 2 endpoints (`u_multicast.cl_addr_q[7]`, TNS -0.153 ns, pending); +1.566 ns at typical, +2.302 ns at fast |
+| Setup at slow, `shift` and `capture` | met | +0.239 ns; test-mode output budgets met | 48341cd, release 1.0 | +0.379 ns; test-mode output budgets met |
+| Hold at slow, typical and fast | met | met in every mode at every corner, worst +0.034 ns | 48341cd, release 1.0 | met in every mode at every corner, worst +0.050 ns |
+| Slew, capacitance and fanout | within the Liberty limits | none over at any corner; worst slew 0.573 ns against 0.595 at an SRAM input at slow, worst load 59.3 fF against 64 at an SRAM output | 48341cd, release 1.0 | one pin over at slow in every mode: `u_lookup.u_result_gate.u_cell/GCLK` loads 315.1 fF against 300 (pending); worst slew 0.562 ns against 0.595 at an SRAM input at slow, worst SRAM load 54.0 fF against 64 |
+| Routing | Metal1 to TopMetal1, clean | no violation, no TopMetal2 shape | 48341cd, release 1.0 | no violation, no TopMetal2 shape |
+| DRC, LVS, antennas | clean | pass, pass, pass; the kit's stricter antenna count gives four nets at 200.9 to 208.9 against 200; the hand-off GDS of release 1.0 misses the kit's density rules, which the fill of 15fb4dc meets on the same database | 48341cd, release 1.0; eco-5 | pass, pass, pass; the kit's density deck passes on the hand-off GDS, and the stricter antenna count was not run |
+| Clock-pin slew | 150 ps at typical (the command's) | 53 ps, no pin over | 48341cd, release 1.0 | 55 ps, no pin over |
+| Port skew | 0.5 ns in `func` (the command's), 3% of 40 ns in the test modes | 0.416 ns in `func` (core_clk), 0.405 ns in the test modes (`scan_clk2`) | 48341cd, release 1.0 | 0.844 ns in `func` for aclk and 0.788 ns for core_clk at slow (pending); 1.093 ns in the test modes (`scan_clk2`) |
+| Cells | about 32,000 (at most 64,000) | 18,720 synthesized, `RECYCLE_DEPTH` 64 | 48341cd, release 1.0 | 18,662 synthesized, `RECYCLE_DEPTH` 64 |
+| Standard-cell area | | 609,729 µm² after the ECO round | 48341cd, release 1.0 | 607,154 µm² after the ECO |
+| Utilization at start | 56% | 44.0% (pending) | 48341cd, release 1.0 | release 1.0's floorplan, not measured again (pending) |
+| Outline | 1.6:1, at most 2,300,000 µm² (56%), fixed at RTL freeze | 2,016.00 by 1,260.00 µm, 2,540,160 µm² (pending); at the 56% outline of 1,915.20 by 1,195.74 µm no floorplan routes: the best, tm11, ends global routing with 485 of overflow | 48341cd, release 1.0; 47be6bc, tm11 | as release 1.0 (pending) |
+| Receive rate | at most 13.25 line clocks per cell | 13.25 | 48341cd, release 1.0 | 13.25 |
+| Transmit rate | at most 18 core cycles per cell | 18.00 | 48341cd, release 1.0 | 18.00 |
+| Scan chains | eight, two per group, lengths within 2% | 636 to 639 flops (0.47%), groups of 1,274 and 1,275, five lockup latches, one idle register per SRAM off the chains; the chain check and the scan-shift simulation pass on the final database | 48341cd, release 1.0 | 637 to 639 flops (0.31%), groups of 1,275 and 1,276, seven lockup latches, one idle register per SRAM off the chains; the chain check and the scan-shift simulation pass on the final database |
+| Hold buffers | under 8% of standard-cell area | 3.35% (20,412 µm²), 0.05% on SRAM inputs | 48341cd, release 1.0 | 3.00% (18,191 µm²), 0.02% on SRAM inputs |
+| Static IR drop, `func` | 2% at 1.25 times peak (1.6% at peak) | VDD 0.225% (2.70 mV), VSS 0.226% (2.71 mV) at 26.25 mW over the workload's full-rate window (20 to 48 µs); maps `runs/ir/ir_func_*.png` | 48341cd, release 1.0 | VDD 0.238% (2.85 mV), VSS 0.283% (3.39 mV) at 25.87 mW over the same window |
+| Static IR drop, `shift` | 2% at 1.25 times peak (1.6% at peak) | VDD 0.180% (2.16 mV), VSS 0.170% (2.04 mV) at 27.09 mW over the random-pattern part of `test=shift` (161 to 323 µs); maps `runs/ir/ir_shift_*.png` | 48341cd, release 1.0 | VDD 0.165% (1.98 mV), VSS 0.166% (1.99 mV) at 26.59 mW over the same window |
+| Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches (451 of 452: an AXI write accepted while the core is not running) | 48341cd, release 1.0 | 100% of lines, 99.8% of branches (448 of 449, the same AXI write while the core is not running) |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (survivors 13 and 24 shown equivalent in the design review), 20 of 20 | 48341cd, release 1.0 | 28 of 30 (survivors 13 and 23, shown equivalent in the design review), 20 of 20 |
+| Gate-level simulation | the command's items | 22 of 22 | 48341cd, release 1.0 | 24 of 24 |
 
 The block is flat, so the flat timing check across a hierarchy does not apply.
 The SDC sets no slew limit on clock paths, so no clock-pin slew script of our
@@ -87,12 +97,17 @@ tried. Both outline goals stay on the pending list.
 
 ## RTL freeze
 
-The RTL was frozen at a9774b2 and changed twice since, each for a reason
-from a report or a test: every core unit now takes its reset from a
+The RTL was frozen at a9774b2 and changed three times since, each for a
+reason from a report or a test: every core unit now takes its reset from a
 registered stage of its own (93fcb2b, from the setup report, where the core
-reset drove every clock gate across the die), and each SRAM wrapper's idle
-hold is set by `test_mode` itself (32646fd, from the wrapper bench, which
-showed a write on the first scan clock edge). The RTL is frozen at 32646fd.
+reset drove every clock gate across the die), each SRAM wrapper's idle hold is
+set by `test_mode` itself (32646fd, from the wrapper bench, which showed a
+write on the first scan clock edge), and the lookup abandons a begun cell
+whose next word is missing under the memory test's hold and counts a
+multicast cell in `MC_COUNT` from its lookup read (aa42940, from top-level
+simulation, where a pause of the lanes kept the memory test from starting and
+let the documented copy-list update free entries that a cell still arriving
+would read; bench run `test=stalled_cell`). The RTL is frozen at aa42940.
 
 ## Release 1.0
 
@@ -141,8 +156,11 @@ nets with cumulative ratios of 200.9 to 208.9 against 200. Both are open.
 ## Since release 1.0
 
 Release 1.0 is rebuilt by `make signoff` from a clean clone of its commit
-48341cd. The flow at the current commit gives release 1.0's placement
-instance for instance and differs from it in these points:
+48341cd. The current commit keeps release 1.0's floorplan and differs from
+it in these points:
+
+- The RTL is that of aa42940 (see "RTL freeze"), so the netlist and
+  placement are no longer release 1.0's.
 
 - The supply taps are 8 by 8 µm TopMetal1 pads that take 16 TopVia2 cuts
   (design review F5), so the committed LEF, which is release 1.0's, no
@@ -162,35 +180,32 @@ instance for instance and differs from it in these points:
   instead of counting them as ideal wires and buffer with buf_2 and up
   (design review G7, run record "Rerouted nets and the ECO round").
 
-The flow at the current commit has not been signed off, and its figures are
-not in the targets table. A `make signoff` of 29be75d on a clean clone beside
-the lock (run flow-29be75d) routed release 1.0's floorplan with the new taps,
-ran one ECO round and the views, and ended after 12,085 s with SIGNOFF FAIL
-for ipp-func: 26 checks passed (`drc`, `lvs`, `antenna`, `routing`,
-`clocks`, `power`, `ir`, `gatesim`, `mutants`, `coverage`, `equiv` and `lock`
-among them), `goals` stayed open and four failed, and the kit's density deck
-passed on its GDS (`make density`). Its
-global route already differed from release 1.0's, since the larger tap pads
-take TopMetal1 tracks, and the ECO round's own rerouting left misses that its
-repair had not seen: `slack` (setup at slow in `func` misses by 0.849 ns at 9
-endpoints, from `u_lookup.clear_q` to `u_lookup.way_men_q[2]`, TNS -4.874
-ns), `electrical` (8 pins slew 3.19 ns against 2.51, and two nets load 485
-and 450 fF against 300 that the electrical step had read at 221 and 230 fF),
-and `rebuilt` and `record`, since the committed views and record are release
-1.0's. So release 1.0 stays the hand-off.
+Run flow-b352dcd, `make signoff` of b352dcd on a clean clone beside the lock
+at 8 threads, built the current RTL (aa42940) with the current flow from
+synthesis to the views and ended after 4 h 36 min with SIGNOFF FAIL for ipp-
+func. Its targets are in the last column of the table above. Setup at slow in
+`func` misses by 0.127 ns at 2 endpoints (`u_multicast.cl_addr_q[7]` and
+`[8]`, TNS -0.153 ns), through five buf_1 fanout buffers that the base flow's
+placement repair built, and the clock gate of the lookup's result register
+loads 315.1 fF against 300 at slow, where its one wire runs to the root buffer
+of its tree. Port skew in `func` at slow reads 0.844 ns for `aclk` and 0.788
+ns for `core_clk` against 0.5, which was not analysed further. These three
+stand on the pending list, as do `rebuilt` and `record`, since the views of
+this database were not committed. The crossings check failed on a
+configuration entry that named a register of release 1.0's netlist, which no
+longer exists, and the entry is corrected (the crossings check alone on the
+run's database then passes). Release 1.0, built from the RTL before aa42940,
+stays the hand-off (run record "Stalled cells, multicast counts and run
+flow-b352dcd").
 
-Trial eco-r ran the ECO of f88ba88 on the base flow's database of a run of
-the same flow and then the sign-off's `parasitics`, `slack`, `electrical`
-and `clocks` checks: `electrical` and `clocks` pass, and setup at slow still
-misses by 0.226 ns at 2 endpoints in `func` (TNS -0.320 ns) and by 0.200 ns
-at 1 endpoint in `shift` and `capture`, each through buf_1 buffers that the
-ECO's repair inserted and that drive 143 to 155 fF once routed. Its
-prepare step and two rounds took 68 minutes; the prepare step and first
-round of fff9f66's ECO had taken 147 minutes. With buf_1 kept from the
-repair's buffering (trial eco-s), the sign-off's extraction of the first
-round's result read -0.021 ns in `func` instead of eco-r's -0.659 ns; that
-trial had not finished its second round when this was written. No `make
-signoff` has run the current flow to the end.
+The earlier runs of this flow led to the ECO's present form. A `make
+signoff` of 29be75d (run flow-29be75d) ran one ECO round and ended with
+SIGNOFF FAIL for ipp-func: setup at slow in `func` missed by 0.849 ns at 9
+endpoints and 8 pins slewed 3.19 ns against 2.51, both made by the ECO
+round's own rerouting and ideal new nets. With the changes of f88ba88, trial
+eco-r on the base database of a later run missed by 0.226 ns at 2 endpoints
+through buf_1 buffers of the ECO's repair, and a59c837 took buf_1 out of
+that repair (run record "Rerouted nets and the ECO round").
 
 ## Tools
 
@@ -210,7 +225,9 @@ its placement and floorplan checks, the scan chain check and `signoff run
 runs the timing ECO round and the hand-off views, and runs the whole
 sign-off with the project's own scripts on the ECO round's database. For
 release 1.0, `make signoff` from an empty build folder took 2 hours 23
-minutes at 8 threads.
+minutes at 8 threads, and for run flow-b352dcd, with two ECO rounds,
+4 h 36 min. `make tb TB_DEPTH=16` runs the top-level bench at a recycling
+depth of 16 instead of the default 64.
 
 ## Layout of the repository
 
