@@ -83,6 +83,13 @@ export IPP_CHIP_STRAP_PITCH = 37.8
 # Placement
 export PRE_IO_PLACEMENT_TCL = $(IPP_FLOW)/pins.tcl
 export PLACE_DENSITY = 0.56
+# No repair of the flow builds with sg13g2_buf_1. The repairs' estimate of a
+# net is far shorter than its routed wire here, and in run flow-b352dcd the
+# worst setup path at slow (u_multicast.cl_addr_q[7], -0.127 ns) ran through
+# five buf_1 fanout buffers of placement repair that drove 34 to 118 fF once
+# routed, 2.6 ns in all; the ECO round already keeps buf_1 out of design and
+# setup repair. The platform adds its own cells to this list.
+export DONT_USE_CELLS = sg13g2_buf_1
 # Global placement runs its timing and routability passes. They were off from
 # place-5 to route-10, because the rest of the core diverged beside the fenced
 # west column in those trials. With the present fence, synthesis and scan
@@ -126,6 +133,13 @@ export IPP_SRAM_CLOCK_ADVANCE = 1.3
 # to 3.8 times their estimated length (route-10).
 export IPP_CLOCK_LEAF_REACH = 150
 export IPP_CLOCK_LEAF_SLEW = 0.10
+# A clock gate that drives one buffer farther than IPP_CLOCK_GATE_REACH (um)
+# gets that buffer beside it.
+export IPP_CLOCK_GATE_REACH = 60
+# Port registers of one leaf that arrive more than IPP_PORT_REGISTER_LATE (ns)
+# after the mean of their clock's port registers at slow move to an earlier
+# net of their branch.
+export IPP_PORT_REGISTER_LATE = 0.3
 # Repair aims past zero at setup by a margin that is provisional until a run
 # without detours gives the difference between global-route and extracted
 # slack. The final report records it for the worst endpoints of every run.

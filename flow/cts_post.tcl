@@ -123,8 +123,54 @@ proc insert_chain { iterm count name first } {
   }
 }
 
+# Stages of a chain in the order of a walk from its source
+# Legalized from one point, a chain's buffers stand in a cluster around the
+# mux in no order, and each stage may drive a wire across the cluster. In run
+# flow-b352dcd the 23 stages of the chain of u_test_clock_mux_aclk_2 spread
+# over 130 by 46 um and took 3.44 ns at slow once routed, where they had been
+# measured stacked, before legalization, at 2.16 ns; the 13 registers below
+# were 0.84 ns later than the other aclk port registers. Here the chain's
+# buffers, all of one master, take the legalized sites of the cluster in the
+# order of a nearest-neighbour walk from the chain's source driver, so that
+# every stage drives a short wire.
+proc order_chain { name count } {
+  set block [ord::get_db_block]
+  set insts {}
+  set sites {}
+  for { set i 0 } { $i < $count } { incr i } {
+    set inst [$block findInst "${name}_$i"]
+    lappend insts $inst
+    lappend sites [list {*}[$inst getLocation] [$inst getOrient]]
+  }
+  set source [[[[lindex $insts 0] findITerm A] getNet] getFirstOutput]
+  lassign [pin_location $source] x y
+  set walk {}
+  while { [llength $sites] } {
+    set best 0
+    set best_distance ""
+    for { set i 0 } { $i < [llength $sites] } { incr i } {
+      lassign [lindex $sites $i] sx sy
+      set distance [expr { abs($sx - $x) + abs($sy - $y) }]
+      if { $best_distance eq "" || $distance < $best_distance } {
+        set best $i
+        set best_distance $distance
+      }
+    }
+    set site [lindex $sites $best]
+    lappend walk $site
+    set sites [lreplace $sites $best $best]
+    lassign $site x y
+  }
+  foreach inst $insts site $walk {
+    lassign $site sx sy orient
+    $inst setOrient $orient
+    $inst setLocation $sx $sy
+  }
+}
+
 # Delay at one mux input until the registers below reach the target (ns at
-# slow). A stage is taken as 0.15 ns at first and then as measured.
+# slow). A stage is taken as 0.15 ns at first and then as measured, with the
+# chain legalized and ordered.
 proc balance_input { mux input clock target registers name } {
   set now [mean_arrival $registers $clock slow]
   set before $now
@@ -134,6 +180,8 @@ proc balance_input { mux input clock target registers name } {
     set count [expr { min(40 - $stages, max(1, int(($target - $now) / $stage_delay))) }]
     insert_chain [$mux findITerm $input] $count $name $stages
     incr stages $count
+    detailed_placement
+    order_chain $name $stages
     estimate_parasitics -placement
     set later [mean_arrival $registers $clock slow]
     set stage_delay [expr { max(0.02, ($later - $now) / $count) }]
@@ -307,7 +355,47 @@ dict for {name sinks} $leaf_nets {
   }
   incr split_nets
 }
-if { $split_buffers } {
+
+# Roots of gated trees beside their gates
+# The builder places the root buffer of a gated net at the centre of its
+# sinks, which may lie far from the clock gate. In run flow-b352dcd the
+# root of u_lookup.result_clk stood 416 um from u_lookup.u_result_gate, and
+# the gate's GCLK pin drove 315.1 fF once routed at slow, over its 300 fF
+# limit. Where a clock gate drives one buffer farther than
+# IPP_CLOCK_GATE_REACH (um), that buffer moves beside the gate, so that the
+# long wire hangs on the buffer's output.
+set gate_reach [expr { $::env(IPP_CLOCK_GATE_REACH) * $dbu }]
+set moved_roots {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "sg13g2_slgcp_1" } {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if { $net eq "NULL" } {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  if { [llength $loads] != 1 } {
+    continue
+  }
+  set root [[lindex $loads 0] getInst]
+  if { ![string match sg13g2_buf_* [[$root getMaster] getName]] } {
+    continue
+  }
+  lassign [pin_location [$inst findITerm GCLK]] gate_x gate_y
+  lassign [pin_location [lindex $loads 0]] root_x root_y
+  set distance [expr { abs($gate_x - $root_x) + abs($gate_y - $root_y) }]
+  if { $distance > $gate_reach } {
+    place_at $root {*}[$inst getLocation]
+    lappend moved_roots [list [$root getName] [$inst getName] [expr { $distance / double($dbu) }]]
+  }
+}
+if { $split_buffers || [llength $moved_roots] } {
   detailed_placement
   estimate_parasitics -placement
 }
@@ -371,6 +459,170 @@ dict for {group muxes} $groups {
     lappend balance_report [list [$mux getName] $clock [llength $registers] $target {*}$result]
   }
 }
+
+# Late port registers on an earlier net of their branch
+# The sign-off holds the clock arrival at every register that meets a port
+# other than a test port (a port register) within its port-skew limit
+# (0.5 ns in func) of the mean of that clock's port registers. In run
+# flow-b352dcd the leaf of u_mbist.fail_q, u_mbist.done_q and
+# u_mbist.u_start_sync.stage[0] hung at the end of a branch whose nets
+# crossed the south band, and they were 0.55 ns after the mean of the
+# core_clk port registers here and 0.80 ns once routed. Where the port
+# registers of one leaf net arrive more than IPP_PORT_REGISTER_LATE (ns)
+# after their clock's mean at slow, they move to a new sg13g2_buf_8 at their
+# centre, fed from the net above them in the same branch (never above a clock
+# gate or a test clock mux) whose arrival, with the buffer and its wire taken
+# as 0.15 ns plus 0.3 ns per mm, comes nearest the mean.
+proc test_port { port } {
+  foreach pattern {test_mode scan_en scan_in* scan_out*} {
+    if { [string match $pattern [get_full_name $port]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc port_register_pins {} {
+  set inputs [lmap port [all_inputs -no_clocks] { if { [test_port $port] } continue; set port }]
+  set outputs [lmap port [all_outputs] { if { [test_port $port] } continue; set port }]
+  set insts {}
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+    if { ![$pin is_top_level_port] } {
+      lappend insts [$pin instance]
+    }
+  }
+  foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
+    if { ![$pin is_top_level_port] } {
+      lappend insts [$pin instance]
+    }
+  }
+  set pins {}
+  foreach inst [lsort -unique $insts] {
+    set pin [get_pins -quiet "[get_full_name $inst]/CLK"]
+    if { $pin ne "" && ![[[sta::sta_to_db_inst $inst] getMaster] isBlock] } {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc port_arrivals { pins } {
+  set arrivals [dict create]
+  foreach pin $pins {
+    foreach clock {core_clk aclk line_clk} {
+      set arrival [clock_arrival $pin $clock slow]
+      if { $arrival ne "" } {
+        dict lappend arrivals $clock [list $pin $arrival]
+      }
+    }
+  }
+  return $arrivals
+}
+
+proc port_skew_line { arrivals } {
+  set line ""
+  dict for {clock items} $arrivals {
+    set values [lmap item $items { lindex $item 1 }]
+    set mean [expr { [tcl::mathfunc::sum {*}$values] / [llength $values] }]
+    set worst 0.0
+    foreach value $values {
+      set worst [expr { max($worst, abs($value - $mean)) }]
+    }
+    append line [format " %s %.3f (%d registers)" $clock $worst [llength $values]]
+  }
+  return $line
+}
+
+proc tcl::mathfunc::sum { args } {
+  set total 0.0
+  foreach value $args {
+    set total [expr { $total + $value }]
+  }
+  return $total
+}
+
+set port_pins [port_register_pins]
+set arrivals [port_arrivals $port_pins]
+set port_skew_before [port_skew_line $arrivals]
+set port_master [[ord::get_db] findMaster sg13g2_buf_8]
+set port_taps {}
+dict for {clock items} $arrivals {
+  set values [lmap item $items { lindex $item 1 }]
+  set mean [expr { [tcl::mathfunc::sum {*}$values] / [llength $values] }]
+  set late [dict create]
+  foreach item $items {
+    lassign $item pin arrival
+    if { $arrival - $mean > $::env(IPP_PORT_REGISTER_LATE) } {
+      set iterm [sta::sta_to_db_pin $pin]
+      dict lappend late [[$iterm getNet] getName] [list $iterm $arrival]
+    }
+  }
+  dict for {leaf_name members} $late {
+    set leaf [$block findNet $leaf_name]
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lassign [pin_location [lindex $member 0]] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set centre_x [expr { $sum_x / [llength $members] }]
+    set centre_y [expr { $sum_y / [llength $members] }]
+    set best ""
+    set net $leaf
+    while { 1 } {
+      set driver [$net getFirstOutput]
+      if { $driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+      if { $net eq "NULL" } {
+        break
+      }
+      set upper [$net getFirstOutput]
+      if { $upper eq "NULL" || [load_count $net] >= 8 } {
+        continue
+      }
+      set arrival [clock_arrival [sta_pin $upper] $clock slow]
+      if { $arrival eq "" } {
+        continue
+      }
+      lassign [pin_location $upper] x y
+      set distance [expr { (abs($x - $centre_x) + abs($y - $centre_y)) / double($dbu) }]
+      set cost [expr { abs($arrival + 0.15 + 0.0003 * $distance - $mean) }]
+      if { $best eq "" || $cost < [lindex $best 0] } {
+        set best [list $cost $net $arrival]
+      }
+    }
+    set now [expr { [tcl::mathfunc::sum {*}[lmap member $members { lindex $member 1 }]] / [llength $members] }]
+    if { $best eq "" || [lindex $best 0] > $now - $mean - 0.1 } {
+      continue
+    }
+    set name [llength $port_taps]
+    set buffer [odb::dbInst_create $block $port_master "clkbuf_port_$name"]
+    set output [odb::dbNet_create $block "clknet_port_$name"]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect [lindex $best 1]
+    [$buffer findITerm X] connect $output
+    foreach member $members {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    place_at $buffer [expr { $centre_x - [$port_master getWidth] / 2 }] $centre_y
+    if { [load_count $leaf] == 0 } {
+      set unloaded [[$leaf getFirstOutput] getInst]
+      odb::dbInst_destroy $unloaded
+      odb::dbNet_destroy $leaf
+    }
+    lappend port_taps [list $clock [llength $members] $leaf_name [[lindex $best 1] getName] [expr { $now - $mean }]]
+  }
+}
+if { [llength $port_taps] } {
+  detailed_placement
+  estimate_parasitics -placement
+}
+set port_skew_after [port_skew_line [port_arrivals $port_pins]]
 
 # SRAM clock taps
 # Each SRAM clock comes from its branch through two buffers: one at the tap
@@ -481,6 +733,16 @@ estimate_parasitics -placement
 
 set report [open $::env(REPORTS_DIR)/4_cts_sram_clock.rpt w]
 puts $report "Leaf nets clustered again (a sink beyond $::env(IPP_CLOCK_LEAF_REACH) um or over $::env(IPP_CLOCK_LEAF_SLEW) ns at slow): $split_nets, with $split_buffers buffers"
+puts $report "Port registers, worst distance from their clock's mean at slow (ns), before the taps:$port_skew_before"
+puts $report "  after:$port_skew_after"
+puts $report "Port registers moved to an earlier net (later than $::env(IPP_PORT_REGISTER_LATE) ns after the mean): [llength $port_taps] leaves"
+foreach row $port_taps {
+  puts $report [format "  %-9s %3d from %-44s to %-44s late %.3f" {*}$row]
+}
+puts $report "Roots of gated trees moved beside their gates (farther than $::env(IPP_CLOCK_GATE_REACH) um): [llength $moved_roots]"
+foreach row $moved_roots {
+  puts $report [format "  %-44s %-40s %6.0f um" {*}$row]
+}
 puts $report "\nBranches against the mean register arrival at slow (ns), chains of sg13g2_buf_2"
 puts $report [format "%-28s %-10s %9s %8s %8s %8s %7s" mux clock registers target before after stages]
 foreach row $balance_report {
