@@ -96,6 +96,38 @@ left out while the chain is sized. Because the chain is below the mux, the
 ``aclk`` branches stay level with the ``core_clk`` branches of their groups
 in the test modes as well.
 
+Each round of stages is legalized before it is measured, and the chain's
+buffers then take the legalized sites in the order of a nearest-neighbour
+walk from the chain's source, so that each stage drives a short wire. In run
+flow-b352dcd the chain was measured with its buffers stacked on the mux:
+legalized, its 23 stages lay in no order over 130 by 46 µm, took 3.44 ns at
+slow once routed rather than the 2.16 ns measured, and the 13 registers of
+``u_test_clock_mux_aclk_2`` arrived 0.84 ns after the other ``aclk`` port
+registers.
+
+Port registers and gated roots
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off holds the clock arrival at each register that meets a
+functional port within the port-skew limit of its clock's mean. Where the
+port registers of one leaf net arrive more than ``IPP_PORT_REGISTER_LATE``
+(0.3 ns) after that mean at slow, ``flow/cts_post.tcl`` moves them to a new
+``sg13g2_buf_8`` at their centre, fed from the net above them in the same
+branch whose arrival comes nearest the mean; it never takes a net above a
+clock gate or a test clock mux, so the registers keep their gate and their
+scan group. In run flow-b352dcd three ``u_mbist`` port registers hung on one
+leaf at the end of a branch across the south band, 0.55 ns late after the
+tree and 0.80 ns once routed.
+
+The builder places the root buffer of a gated net at the centre of its
+sinks. Where that is more than ``IPP_CLOCK_GATE_REACH`` (60 µm) from the
+gate, the root moves beside the gate, so that the long wire hangs on the
+buffer. In run flow-b352dcd the root of ``u_lookup.result_clk`` stood 416 µm
+from ``u_lookup.u_result_gate``, whose output then drove 315.1 fF against
+its 300 fF limit. The tree step's report, ``reports/.../4_cts_sram_clock.rpt``,
+lists the moved registers and roots with the worst port register of each
+clock before and after.
+
 SRAM clock advance
 ~~~~~~~~~~~~~~~~~~
 
@@ -160,9 +192,17 @@ slow fast``, each with its SRAM views). After the tree, ``flow/cts_post.tcl``
 sets ``clock_tree_built`` and reads the flow's SDC again, so that the port
 delays count from the mean register arrival of the built tree. ORFS's own
 repair after the tree is skipped (``SKIP_CTS_REPAIR_TIMING``) because it would
-run before that. Repair then uses ``repair_timing`` with a setup margin of 0
-and a hold margin of 50 ps (``HOLD_SLACK_MARGIN``), and the global-route step
-repeats it at global-route parasitics.
+run before that. Repair then uses ``repair_timing`` with a setup margin of
+0.2 ns (``SETUP_SLACK_MARGIN``) and a hold margin of 50 ps
+(``HOLD_SLACK_MARGIN``), and the global-route step repeats it at global-route
+parasitics.
+
+No repair of the flow builds with ``sg13g2_buf_1`` (``DONT_USE_CELLS``). The
+repairs' estimate of a net is far shorter than its routed wire here: in run
+flow-b352dcd the worst setup path at slow ran through five ``buf_1`` fanout
+buffers that placement repair had built, which drove 34 to 118 fF once
+routed and took 2.6 ns together, and the ECO round, which keeps ``buf_1``
+out of its own design and setup repair, left that path 0.127 ns short.
 
 The flow's SDC leaves ``test_mode`` and ``scan_en`` free, so repair sees the
 functional and the scan paths together. The sign-off modes are reported
