@@ -83,13 +83,17 @@ export IPP_CHIP_STRAP_PITCH = 37.8
 # Placement
 export PRE_IO_PLACEMENT_TCL = $(IPP_FLOW)/pins.tcl
 export PLACE_DENSITY = 0.56
-# No repair of the flow builds with sg13g2_buf_1. The repairs' estimate of a
+# Repair from placement resizing on builds without sg13g2_buf_1: make passes
+# IPP_REPAIR_DONT_USE to those stages (mk/flow.mk), and global placement's
+# own buf_1 become buf_2 (flow/weak_buffers.tcl). The repairs' estimate of a
 # net is far shorter than its routed wire here, and in run flow-b352dcd the
 # worst setup path at slow (u_multicast.cl_addr_q[7], -0.127 ns) ran through
-# five buf_1 fanout buffers of placement repair that drove 34 to 118 fF once
-# routed, 2.6 ns in all; the ECO round already keeps buf_1 out of design and
-# setup repair. The platform adds its own cells to this list.
-export DONT_USE_CELLS = sg13g2_buf_1
+# five buf_1 fanout buffers of global placement that drove 34 to 118 fF once
+# routed, 2.6 ns in all. Synthesis and global placement keep the cell: with
+# it out of the whole flow (run flow-dabb245) the netlist and placement
+# changed, and detailed routing did not converge in time. The platform adds
+# its own cells to this list.
+export DONT_USE_CELLS = $(IPP_REPAIR_DONT_USE)
 # Global placement runs its timing and routability passes. They were off from
 # place-5 to route-10, because the rest of the core diverged beside the fenced
 # west column in those trials. With the present fence, synthesis and scan

@@ -11,6 +11,9 @@ foreach fence [$block getRegions] {
   odb::dbRegion_destroy $fence
 }
 
+# Global placement's buf_1 fanout buffers at buf_2
+source [file join [file dirname [info script]] weak_buffers.tcl]
+
 # The scan_en tree goes in first, so that the legalization at the end of the
 # scan step places its buffers too.
 source [file join [file dirname [info script]] fanout_tree.tcl]

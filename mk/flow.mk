@@ -12,6 +12,9 @@ FLOW_LEFS := $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_tech.lef 
 	$(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/,RM_IHPSG13_1P_512x64_c2_bm_bist.lef RM_IHPSG13_1P_256x16_c2_bm_bist.lef)
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
+# The stages from placement resizing on repair without sg13g2_buf_1
+# (flow/config.mk, Placement).
+ORFS_REPAIR := $(ORFS) IPP_REPAIR_DONT_USE=sg13g2_buf_1
 
 # Settings of each stage
 # A stage restarts when its section of flow/config.mk or one of the make
@@ -42,7 +45,7 @@ SYNTH_INPUTS := $(call content_stamp,synth,$(FLOW_RTL) $(FLOW_CONSTRAINTS))
 FLOORPLAN_INPUTS := $(call content_stamp,floorplan,flow/outline.tcl flow/tracks.tcl flow/route_layers.tcl \
 	flow/scan_replace_hook.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/taps.tcl \
 	$(wildcard flow/scan_replace.tcl flow/scan_lib.tcl))
-PLACE_INPUTS := $(call content_stamp,place,flow/pins.tcl flow/scan_insert_hook.tcl flow/fanout_tree.tcl \
+PLACE_INPUTS := $(call content_stamp,place,flow/pins.tcl flow/scan_insert_hook.tcl flow/weak_buffers.tcl flow/fanout_tree.tcl \
 	$(wildcard flow/scan_insert.tcl flow/scan_lib.tcl))
 PLACE_CHECK_INPUTS := $(call content_stamp,place_check,$(FLOW_CONSTRAINTS) flow/place_checks.tcl \
 	flow/place_report.tcl flow/layout_image.py scripts/check_floorplan.tcl)
@@ -115,8 +118,8 @@ final: $(FLOW_STAMPS)/final_reported
 # so that make place stops at the checked global placement.
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/place_checked $(CTS_SETTINGS) $(CTS_INPUTS)
 	$(ORFS) clean_cts
-	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
-	$(ORFS) do-4_1_cts do-4_cts
+	$(ORFS_REPAIR) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(ORFS_REPAIR) do-4_1_cts do-4_cts
 
 $(FLOW_STAMPS)/cts_reported: $(FLOW_RESULTS)/4_cts.odb $(REPORT_INPUTS)
 	$(call stage_report,4_cts,$(FLOW_RESULTS)/4_cts.odb,placement)
@@ -127,7 +130,7 @@ $(FLOW_STAMPS)/cts_reported: $(FLOW_RESULTS)/4_cts.odb $(REPORT_INPUTS)
 # reported global route only.
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/cts_reported $(ROUTE_SETTINGS) $(ROUTE_INPUTS)
 	$(ORFS) clean_route
-	$(ORFS) do-5_1_grt
+	$(ORFS_REPAIR) do-5_1_grt
 
 $(FLOW_STAMPS)/grt_reported: $(FLOW_RESULTS)/5_1_grt.odb $(REPORT_INPUTS)
 	$(call stage_report,5_1_grt,$(FLOW_RESULTS)/5_1_grt.odb,global_routing)
@@ -135,13 +138,13 @@ $(FLOW_STAMPS)/grt_reported: $(FLOW_RESULTS)/5_1_grt.odb $(REPORT_INPUTS)
 	touch $@
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/grt_reported
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS_REPAIR) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	grep 'Number of violations' $(FLOW_LOGS)/5_2_route.log | tail -1
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FINAL_SETTINGS)
 	$(ORFS) clean_finish
-	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
-	$(ORFS) do-gds
+	$(ORFS_REPAIR) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS_REPAIR) do-gds
 
 $(FLOW_STAMPS)/final_reported: $(FLOW_RESULTS)/6_final.gds $(FINAL_REPORT_INPUTS)
 	$(call stage_report,6_final,$(FLOW_RESULTS)/6_final.odb,$(FLOW_RESULTS)/6_final.spef)
@@ -163,7 +166,7 @@ ECO_VARIANT := $(FLOW_VARIANT)_eco
 ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/ipp/$(ECO_VARIANT)
 ECO_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/ipp/$(ECO_VARIANT)
 ECO_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES)
+	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES) IPP_REPAIR_DONT_USE=sg13g2_buf_1
 ECO_MODES := func shift capture
 # Rounds of repair, routing and electrical fix. Each round's routing and
 # electrical fix move wires that its repair did not see: at flow-29be75d one
