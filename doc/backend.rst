@@ -197,12 +197,18 @@ run before that. Repair then uses ``repair_timing`` with a setup margin of
 (``HOLD_SLACK_MARGIN``), and the global-route step repeats it at global-route
 parasitics.
 
-No repair of the flow builds with ``sg13g2_buf_1`` (``DONT_USE_CELLS``). The
-repairs' estimate of a net is far shorter than its routed wire here: in run
-flow-b352dcd the worst setup path at slow ran through five ``buf_1`` fanout
-buffers that placement repair had built, which drove 34 to 118 fF once
-routed and took 2.6 ns together, and the ECO round, which keeps ``buf_1``
-out of its own design and setup repair, left that path 0.127 ns short.
+From placement resizing on, no repair of the flow builds with
+``sg13g2_buf_1``: make gives those stages the cell as ``DONT_USE_CELLS``
+(``IPP_REPAIR_DONT_USE``), and the buffers that global placement's timing
+pass keeps, mostly ``buf_1``, become ``sg13g2_buf_2`` in its hook
+(``flow/weak_buffers.tcl``). The repairs' estimate of a net is far shorter
+than its routed wire here: in run flow-b352dcd the worst setup path at slow
+ran through five ``buf_1`` of global placement that drove 34 to 118 fF once
+routed and took 2.6 ns together, and the ECO round, which keeps ``buf_1`` out
+of its own design and setup repair, left that path 0.127 ns short.
+Synthesis and global placement keep the cell, since with it out of the whole
+flow (run flow-dabb245) they gave another netlist and placement, whose
+detailed routing did not converge in time.
 
 The flow's SDC leaves ``test_mode`` and ``scan_en`` free, so repair sees the
 functional and the scan paths together. The sign-off modes are reported

@@ -882,9 +882,12 @@ run after it.
        the first two changes (trial eco-r) setup still missed by 0.226 ns
        at sign-off. Run flow-b352dcd, the first ``make signoff`` with all
        of them (and the RTL of aa42940), misses setup by 0.127 ns through
-       buf_1 buffers that the base flow's placement repair built, which the
-       ECO leaves in place, so the finding stays open.
+       buf_1 buffers that global placement's timing pass built, which the
+       ECO leaves in place. From c098d8d those become buf_2 in the global
+       placement hook and the later stages repair without buf_1; no
+       sign-off has been made of that flow yet, so the finding stays open.
      - Run record "Rerouted nets and the ECO round" (net-by-net comparison
        of the prepare step's database, the prepare step's global route with
        and without ``-allow_congestion``, the ``func`` repair with and
-       without the parasitics source, trials eco-r and eco-s)
+       without the parasitics source, trials eco-r and eco-s); run record
+       "Port registers, gated roots and run flow-dabb245"

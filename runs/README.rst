@@ -8,7 +8,8 @@ Each run that decided something has a record of its own in this folder:
 groups by channel", "Floorplans at 56%", "Global-route reserves and
 route-13", "Weak drivers, the ECO script and route-14", "The electrical
 step and release 1.0", "Candidates at 56%", "Rerouted nets and the ECO
-round" and "Stalled cells, multicast counts and run flow-b352dcd" for the flow,
+round", "Stalled cells, multicast counts and run flow-b352dcd" and "Port
+registers, gated roots and run flow-dabb245" for the flow,
 and "Function checks" for the sign-off's function checks.
 
 Up to place-5, timing is at the slow corner with 5% OCV and the flow's SDC,
@@ -486,6 +487,46 @@ Area is the standard-cell area without the SRAMs.
      - 0
      - 0 (router); sign-off drc, lvs and antenna pass
      - 607,154 after the ECO
+   * - ct-1 to ct-3
+     - tree (resize, detailed placement, tree and repair of flow-b352dcd's global placement, 4 threads; record "Port registers, gated roots and run flow-dabb245")
+     - worst port register from its clock's mean: ``aclk`` 0.086, ``core_clk`` 0.255 (ct-3)
+     -
+     -
+     -
+     -
+     -
+   * - flow-dabb245
+     - detailed route of the base flow (``make signoff`` of dabb245 on a clean clone, stopped in iteration 13 after 2 h 23 min of detailed routing)
+     - +0.221 (``func``, tree); +0.611 (``func``, global route)
+     - 0.00
+     - -0.246 at slow, global route, before its repair
+     - 0
+     - 191 (router, iteration 13, unfinished)
+     - 597,177 at global route
+   * - drt-1, drt-2
+     - global route (flow-dabb245's tree, less Metal5 and TopMetal1 capacity over the SRAMs)
+     -
+     -
+     -
+     - left after 27 and 45 extra iterations; stopped
+     -
+     -
+   * - ct-3 route
+     - detailed route (ct-3 continued at 6 threads, stopped after iteration 7)
+     -
+     -
+     -
+     - 0
+     - 19 (router, iteration 7)
+     -
+   * - flow-c098d8d
+     - ``make signoff`` of c098d8d on a clean clone, started at 22:59 (in progress)
+     -
+     -
+     -
+     - 0
+     -
+     -
 
 From cts-1 on, timing is per mode from the mode's own SDC with propagated
 clocks and placement parasitics, setup at slow and hold at fast, and the area

@@ -189,14 +189,28 @@ func. Its targets are in the last column of the table above. Setup at slow in
 placement repair built, and the clock gate of the lookup's result register
 loads 315.1 fF against 300 at slow, where its one wire runs to the root buffer
 of its tree. Port skew in `func` at slow reads 0.844 ns for `aclk` and 0.788
-ns for `core_clk` against 0.5, which was not analysed further. These three
-stand on the pending list, as do `rebuilt` and `record`, since the views of
-this database were not committed. The crossings check failed on a
+ns for `core_clk` against 0.5. These three stand on the pending list, as do
+`rebuilt` and `record`, since the views of this database were not committed. The crossings check failed on a
 configuration entry that named a register of release 1.0's netlist, which no
 longer exists, and the entry is corrected (the crossings check alone on the
 run's database then passes). Release 1.0, built from the RTL before aa42940,
 stays the hand-off (run record "Stalled cells, multicast counts and run
 flow-b352dcd").
+
+The flow of c098d8d addresses the three misses, none of it signed off yet
+(run record "Port registers, gated roots and run flow-dabb245"): the `aclk`
+delay chains are legalized and laid in walk order before they are measured
+(the 13 registers of one `aclk` branch were 0.84 ns late from a chain whose
+23 stages lay in no order), late port registers of one leaf move to an
+earlier net of their branch, a gated tree's root stands beside its gate, and
+global placement's `buf_1` fanout buffers become `buf_2` while the later
+stages repair without `buf_1`. On run flow-b352dcd's placement the tree
+step then brings the worst `aclk` port register to 0.086 ns of its clock's
+mean at slow, against 0.57 ns in that run (trial ct-3). A first `make
+signoff` of dabb245, which kept `buf_1` out of synthesis too, got another
+placement whose detailed routing converged too slowly and was stopped (run
+flow-dabb245); `make signoff` of c098d8d (run flow-c098d8d) had not ended
+at the time of this commit.
 
 The earlier runs of this flow led to the ECO's present form. A `make
 signoff` of 29be75d (run flow-29be75d) ran one ECO round and ended with
