@@ -111,13 +111,15 @@ Port registers and gated roots
 The sign-off holds the clock arrival at each register that meets a
 functional port within the port-skew limit of its clock's mean. Where the
 port registers of one leaf net arrive more than ``IPP_PORT_REGISTER_LATE``
-(0.3 ns) after that mean at slow, ``flow/cts_post.tcl`` moves them to a new
+(0.3 ns) after that mean at slow, measured once the SRAM taps, which load
+the branch nets, are in place, ``flow/cts_post.tcl`` moves them to a new
 ``sg13g2_buf_8`` at their centre, fed from the net above them in the same
 branch whose arrival comes nearest the mean; it never takes a net above a
 clock gate or a test clock mux, so the registers keep their gate and their
 scan group. In run flow-b352dcd three ``u_mbist`` port registers hung on one
 leaf at the end of a branch across the south band, 0.55 ns late after the
-tree and 0.80 ns once routed.
+tree and 0.80 ns once routed; in run flow-c098d8d, where the pass still ran
+before the SRAM taps, the same three read 0.590 ns once routed.
 
 The builder places the root buffer of a gated net at the centre of its
 sinks. Where that is more than ``IPP_CLOCK_GATE_REACH`` (60 µm) from the

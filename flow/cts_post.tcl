@@ -460,170 +460,6 @@ dict for {group muxes} $groups {
   }
 }
 
-# Late port registers on an earlier net of their branch
-# The sign-off holds the clock arrival at every register that meets a port
-# other than a test port (a port register) within its port-skew limit
-# (0.5 ns in func) of the mean of that clock's port registers. In run
-# flow-b352dcd the leaf of u_mbist.fail_q, u_mbist.done_q and
-# u_mbist.u_start_sync.stage[0] hung at the end of a branch whose nets
-# crossed the south band, and they were 0.55 ns after the mean of the
-# core_clk port registers here and 0.80 ns once routed. Where the port
-# registers of one leaf net arrive more than IPP_PORT_REGISTER_LATE (ns)
-# after their clock's mean at slow, they move to a new sg13g2_buf_8 at their
-# centre, fed from the net above them in the same branch (never above a clock
-# gate or a test clock mux) whose arrival, with the buffer and its wire taken
-# as 0.15 ns plus 0.3 ns per mm, comes nearest the mean.
-proc test_port { port } {
-  foreach pattern {test_mode scan_en scan_in* scan_out*} {
-    if { [string match $pattern [get_full_name $port]] } {
-      return 1
-    }
-  }
-  return 0
-}
-
-proc port_register_pins {} {
-  set inputs [lmap port [all_inputs -no_clocks] { if { [test_port $port] } continue; set port }]
-  set outputs [lmap port [all_outputs] { if { [test_port $port] } continue; set port }]
-  set insts {}
-  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
-    if { ![$pin is_top_level_port] } {
-      lappend insts [$pin instance]
-    }
-  }
-  foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
-    if { ![$pin is_top_level_port] } {
-      lappend insts [$pin instance]
-    }
-  }
-  set pins {}
-  foreach inst [lsort -unique $insts] {
-    set pin [get_pins -quiet "[get_full_name $inst]/CLK"]
-    if { $pin ne "" && ![[[sta::sta_to_db_inst $inst] getMaster] isBlock] } {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
-
-proc port_arrivals { pins } {
-  set arrivals [dict create]
-  foreach pin $pins {
-    foreach clock {core_clk aclk line_clk} {
-      set arrival [clock_arrival $pin $clock slow]
-      if { $arrival ne "" } {
-        dict lappend arrivals $clock [list $pin $arrival]
-      }
-    }
-  }
-  return $arrivals
-}
-
-proc port_skew_line { arrivals } {
-  set line ""
-  dict for {clock items} $arrivals {
-    set values [lmap item $items { lindex $item 1 }]
-    set mean [expr { [tcl::mathfunc::sum {*}$values] / [llength $values] }]
-    set worst 0.0
-    foreach value $values {
-      set worst [expr { max($worst, abs($value - $mean)) }]
-    }
-    append line [format " %s %.3f (%d registers)" $clock $worst [llength $values]]
-  }
-  return $line
-}
-
-proc tcl::mathfunc::sum { args } {
-  set total 0.0
-  foreach value $args {
-    set total [expr { $total + $value }]
-  }
-  return $total
-}
-
-set port_pins [port_register_pins]
-set arrivals [port_arrivals $port_pins]
-set port_skew_before [port_skew_line $arrivals]
-set port_master [[ord::get_db] findMaster sg13g2_buf_8]
-set port_taps {}
-dict for {clock items} $arrivals {
-  set values [lmap item $items { lindex $item 1 }]
-  set mean [expr { [tcl::mathfunc::sum {*}$values] / [llength $values] }]
-  set late [dict create]
-  foreach item $items {
-    lassign $item pin arrival
-    if { $arrival - $mean > $::env(IPP_PORT_REGISTER_LATE) } {
-      set iterm [sta::sta_to_db_pin $pin]
-      dict lappend late [[$iterm getNet] getName] [list $iterm $arrival]
-    }
-  }
-  dict for {leaf_name members} $late {
-    set leaf [$block findNet $leaf_name]
-    set sum_x 0
-    set sum_y 0
-    foreach member $members {
-      lassign [pin_location [lindex $member 0]] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    set centre_x [expr { $sum_x / [llength $members] }]
-    set centre_y [expr { $sum_y / [llength $members] }]
-    set best ""
-    set net $leaf
-    while { 1 } {
-      set driver [$net getFirstOutput]
-      if { $driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
-        break
-      }
-      set net [[[$driver getInst] findITerm A] getNet]
-      if { $net eq "NULL" } {
-        break
-      }
-      set upper [$net getFirstOutput]
-      if { $upper eq "NULL" || [load_count $net] >= 8 } {
-        continue
-      }
-      set arrival [clock_arrival [sta_pin $upper] $clock slow]
-      if { $arrival eq "" } {
-        continue
-      }
-      lassign [pin_location $upper] x y
-      set distance [expr { (abs($x - $centre_x) + abs($y - $centre_y)) / double($dbu) }]
-      set cost [expr { abs($arrival + 0.15 + 0.0003 * $distance - $mean) }]
-      if { $best eq "" || $cost < [lindex $best 0] } {
-        set best [list $cost $net $arrival]
-      }
-    }
-    set now [expr { [tcl::mathfunc::sum {*}[lmap member $members { lindex $member 1 }]] / [llength $members] }]
-    if { $best eq "" || [lindex $best 0] > $now - $mean - 0.1 } {
-      continue
-    }
-    set name [llength $port_taps]
-    set buffer [odb::dbInst_create $block $port_master "clkbuf_port_$name"]
-    set output [odb::dbNet_create $block "clknet_port_$name"]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect [lindex $best 1]
-    [$buffer findITerm X] connect $output
-    foreach member $members {
-      set iterm [lindex $member 0]
-      $iterm disconnect
-      $iterm connect $output
-    }
-    place_at $buffer [expr { $centre_x - [$port_master getWidth] / 2 }] $centre_y
-    if { [load_count $leaf] == 0 } {
-      set unloaded [[$leaf getFirstOutput] getInst]
-      odb::dbInst_destroy $unloaded
-      odb::dbNet_destroy $leaf
-    }
-    lappend port_taps [list $clock [llength $members] $leaf_name [[lindex $best 1] getName] [expr { $now - $mean }]]
-  }
-}
-if { [llength $port_taps] } {
-  detailed_placement
-  estimate_parasitics -placement
-}
-set port_skew_after [port_skew_line [port_arrivals $port_pins]]
-
 # SRAM clock taps
 # Each SRAM clock comes from its branch through two buffers: one at the tap
 # driver, and one in the channel next to the SRAM clock pin. The tap is the
@@ -724,6 +560,174 @@ foreach inst $srams {
   lappend taps [list $inst [[lindex $best 1] getName] [lindex $best 3] [$branch getName]]
 }
 detailed_placement
+
+# Late port registers on an earlier net of their branch
+# The sign-off holds the clock arrival at every register that meets a port
+# other than a test port (a port register) within its port-skew limit
+# (0.5 ns in func) of the mean of that clock's port registers. In run
+# flow-b352dcd the leaf of u_mbist.fail_q, u_mbist.done_q and
+# u_mbist.u_start_sync.stage[0] hung at the end of a branch whose nets
+# crossed the south band, and they were 0.55 ns after the mean of the
+# core_clk port registers here and 0.80 ns once routed. Where the port
+# registers of one leaf net arrive more than IPP_PORT_REGISTER_LATE (ns)
+# after their clock's mean at slow, they move to a new sg13g2_buf_8 at their
+# centre, fed from the net above them in the same branch (never above a clock
+# gate or a test clock mux) whose arrival, with the buffer and its wire taken
+# as 0.15 ns plus 0.3 ns per mm, comes nearest the mean. The pass runs after
+# the SRAM taps, whose buffers load the branch nets: in run flow-c098d8d,
+# where it ran before them, the three registers read at most 0.28 ns from
+# the mean there and 0.59 ns once routed, the only port skew over the limit.
+proc test_port { port } {
+  foreach pattern {test_mode scan_en scan_in* scan_out*} {
+    if { [string match $pattern [get_full_name $port]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc port_register_pins {} {
+  set inputs [lmap port [all_inputs -no_clocks] { if { [test_port $port] } continue; set port }]
+  set outputs [lmap port [all_outputs] { if { [test_port $port] } continue; set port }]
+  set insts {}
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+    if { ![$pin is_top_level_port] } {
+      lappend insts [$pin instance]
+    }
+  }
+  foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
+    if { ![$pin is_top_level_port] } {
+      lappend insts [$pin instance]
+    }
+  }
+  set pins {}
+  foreach inst [lsort -unique $insts] {
+    set pin [get_pins -quiet "[get_full_name $inst]/CLK"]
+    if { $pin ne "" && ![[[sta::sta_to_db_inst $inst] getMaster] isBlock] } {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc port_arrivals { pins } {
+  set arrivals [dict create]
+  foreach pin $pins {
+    foreach clock {core_clk aclk line_clk} {
+      set arrival [clock_arrival $pin $clock slow]
+      if { $arrival ne "" } {
+        dict lappend arrivals $clock [list $pin $arrival]
+      }
+    }
+  }
+  return $arrivals
+}
+
+proc port_skew_line { arrivals } {
+  set line ""
+  dict for {clock items} $arrivals {
+    set values [lmap item $items { lindex $item 1 }]
+    set mean [expr { [tcl::mathfunc::sum {*}$values] / [llength $values] }]
+    set worst 0.0
+    foreach value $values {
+      set worst [expr { max($worst, abs($value - $mean)) }]
+    }
+    append line [format " %s %.3f (%d registers)" $clock $worst [llength $values]]
+  }
+  return $line
+}
+
+proc tcl::mathfunc::sum { args } {
+  set total 0.0
+  foreach value $args {
+    set total [expr { $total + $value }]
+  }
+  return $total
+}
+
+estimate_parasitics -placement
+set port_pins [port_register_pins]
+set arrivals [port_arrivals $port_pins]
+set port_skew_before [port_skew_line $arrivals]
+set port_master [[ord::get_db] findMaster sg13g2_buf_8]
+set port_taps {}
+dict for {clock items} $arrivals {
+  set values [lmap item $items { lindex $item 1 }]
+  set mean [expr { [tcl::mathfunc::sum {*}$values] / [llength $values] }]
+  set late [dict create]
+  foreach item $items {
+    lassign $item pin arrival
+    if { $arrival - $mean > $::env(IPP_PORT_REGISTER_LATE) } {
+      set iterm [sta::sta_to_db_pin $pin]
+      dict lappend late [[$iterm getNet] getName] [list $iterm $arrival]
+    }
+  }
+  dict for {leaf_name members} $late {
+    set leaf [$block findNet $leaf_name]
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lassign [pin_location [lindex $member 0]] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set centre_x [expr { $sum_x / [llength $members] }]
+    set centre_y [expr { $sum_y / [llength $members] }]
+    set best ""
+    set net $leaf
+    while { 1 } {
+      set driver [$net getFirstOutput]
+      if { $driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+      if { $net eq "NULL" } {
+        break
+      }
+      set upper [$net getFirstOutput]
+      if { $upper eq "NULL" || [load_count $net] >= 8 } {
+        continue
+      }
+      set arrival [clock_arrival [sta_pin $upper] $clock slow]
+      if { $arrival eq "" } {
+        continue
+      }
+      lassign [pin_location $upper] x y
+      set distance [expr { (abs($x - $centre_x) + abs($y - $centre_y)) / double($dbu) }]
+      set cost [expr { abs($arrival + 0.15 + 0.0003 * $distance - $mean) }]
+      if { $best eq "" || $cost < [lindex $best 0] } {
+        set best [list $cost $net $arrival]
+      }
+    }
+    set now [expr { [tcl::mathfunc::sum {*}[lmap member $members { lindex $member 1 }]] / [llength $members] }]
+    if { $best eq "" || [lindex $best 0] > $now - $mean - 0.1 } {
+      continue
+    }
+    set name [llength $port_taps]
+    set buffer [odb::dbInst_create $block $port_master "clkbuf_port_$name"]
+    set output [odb::dbNet_create $block "clknet_port_$name"]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect [lindex $best 1]
+    [$buffer findITerm X] connect $output
+    foreach member $members {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    place_at $buffer [expr { $centre_x - [$port_master getWidth] / 2 }] $centre_y
+    if { [load_count $leaf] == 0 } {
+      set unloaded [[$leaf getFirstOutput] getInst]
+      odb::dbInst_destroy $unloaded
+      odb::dbNet_destroy $leaf
+    }
+    lappend port_taps [list $clock [llength $members] $leaf_name [[lindex $best 1] getName] [expr { $now - $mean }]]
+  }
+}
+if { [llength $port_taps] } {
+  detailed_placement
+  estimate_parasitics -placement
+}
+set port_skew_after [port_skew_line [port_arrivals $port_pins]]
 
 # Port delays from the mean register arrival
 # SDC_FILE is gone at this stage, so the flow's SDC comes by a name of our own.

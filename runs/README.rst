@@ -520,11 +520,19 @@ Area is the standard-cell area without the SRAMs.
      - 19 (router, iteration 7)
      -
    * - flow-c098d8d
-     - ``make signoff`` of c098d8d on a clean clone, started at 22:59 (in progress)
-     -
-     -
-     -
+     - routed base flow (``make signoff`` of c098d8d on a clean clone, stopped in the ECO round's first step after the sign-off's clock check on the routed base failed ``core_clk`` port skew, 0.590 ns)
+     - -4.515 (``func``, sign-off on the base before the ECO, 62 endpoints); -0.833 (``shift`` and ``capture``)
+     - -49.88
+     - -0.229 (``func``, output hold at fast, before the ECO)
      - 0
+     - 0 (router)
+     - 606,440 before the ECO
+   * - ct-4
+     - tree (resize, detailed placement, tree and repair of flow-c098d8d's global placement, port-register pass after the SRAM taps, 6 threads)
+     - worst ``core_clk`` port register from the mean 0.535 before the pass, 0.211 after
+     -
+     -
+     -
      -
      -
 

@@ -10,10 +10,12 @@ ct-1 to ct-3). ``make signoff`` of dabb245 (run flow-dabb245) had another
 netlist and placement, since synthesis read the cell list too, and its
 detailed routing converged so slowly that we stopped it. From c098d8d on,
 synthesis and global placement keep ``buf_1`` and only the later stages
-leave it out; trial ct-3, which routes run flow-b352dcd's placement with the
-new tree step, converged faster than that run, and ``make signoff`` of
-c098d8d (run flow-c098d8d) was started. None of these has a sign-off
-verdict yet.
+leave it out. ``make signoff`` of c098d8d (run flow-c098d8d) routed its base
+flow in 89 minutes, and the sign-off's timing and clock checks on that
+routed database, before the ECO round, passed the clock-gate load and the
+``aclk`` port skew but not the ``core_clk`` port skew (0.590 ns against
+0.5). The port-register pass now runs after the SRAM taps (trial ct-4).
+None of these runs has a sign-off verdict.
 
 Causes in run flow-b352dcd
 --------------------------
@@ -276,12 +278,70 @@ paths in its attributes. The global placement hook made 3,305 ``buf_1``
 Global routing ended with no overflow, on 3.45 m of wire, with TopMetal1 at
 14.16% and Metal5 at 17.74%. The floorplan check at global placement gives
 the band and the rows beside Q 60.4% and 61.8% of their rows, over the
-60.2% allowed (pending).
+60.2% allowed (pending). Detailed routing converged in 49.5 minutes
+(20,643 violations at iteration 0, 4,422 at 1, 21 at 3 and 4, 3 at 5, 0 at
+6), and the antenna repair's reroute left none. The base flow ended at
+00:28, after 89 minutes.
+
+The flow's own report on the routed base reads -3.358 ns of ``func`` setup
+at slow, on paths through a few weak drivers of detoured nets (an
+``a22oi_1`` driving 391 fF with 5.0 ns of slew, then an ``o21ai_1`` at
+124 fF); run flow-b352dcd's base read -0.518 ns. The ECO round's first step
+puts a ``sg13g2_buf_8`` beside every driver that slews over 1.5 ns, which
+these are. Before the ECO round, ``signoff run --only
+parasitics,slack,clocks,electrical -D flow=base`` on the routed base, with
+its own output folder:
+
+.. code-block:: text
+
+   FAIL  parasitics   0 of 3 items passed, 151 s
+           fail slow_1p08V_125C: 12 of 30847 loaded nets have no or partial parasitics (unrouted or open?): scan_clk[0], scan_clk[1], scan_clk[2], clknet_0_scan_clk[0], clknet_1_0__leaf_scan_clk[0] and 7 more
+   FAIL  electrical   10 of 28 items passed, 151 s
+           fail slew/func/slow_1p08V_125C: 169 pins over; worst _13341_/A 5.655 ns (at most 2.507), ANTENNA_37/A 5.655 ns (at most 2.507)
+           fail capacitance/func/typ_1p20V_25C: 34 pins over; worst u_axi_regs.table_addr_low[0]$_DFF_PN0_/Q 433.6 fF (at most 300), u_multicast.u_copy_list.rdata_q[34]$_DFF_P_/Q 395.3 fF (at most 300)
+   FAIL  slack        49 of 57 items passed, 152 s
+           fail setup/func/slow_1p08V_125C: -4.5154 ns (at least 0), u_multicast.rec_count_q[3]$_DFFE_PN0P_/Q to u_multicast.cl_addr_q[1]$_DFF_P_/D; 62 of 11981 endpoints miss, by 49.88 ns in all
+   OPEN  clocks       38 of 39 items passed, 359 s
+           fail port_skew/func/slow_1p08V_125C/core_clk: 0.59021 ns (at most 0.5), u_mbist.done_q$_DFFE_PN0P_/CLK at 4.693, mean 4.102; 2 of 47 port registers over
+
+The slews, loads and setup are the base flow's, which the ECO round repairs,
+as it did for run flow-b352dcd's base; the 12 nets without parasitics are
+the scan clock inputs and their first tree nets, which this base's
+extraction leaves out and which were not looked at further. The clock tree
+is final here, since the ECO round keeps it and its sinks in place. The
+``aclk`` port skew passes at every corner, and the clock gate of
+``u_lookup.result_clk`` is no longer over its load limit. ``core_clk`` still
+fails: ``u_mbist.done_q``, ``u_mbist.fail_q`` and
+``u_mbist.u_start_sync.stage[0]`` again share one late leaf. Read in a
+session of our own with placement parasitics on the tree step's database,
+they stood 0.55 ns after the mean of the ``core_clk`` port registers, while
+the tree step, which measured them before the SRAM taps, had read its
+worst port register at 0.279 ns and moved nothing: the SRAM tap buffers,
+placed after the pass, load the nets of their branch. Since the run could
+no longer meet port skew, we stopped it at 00:49, in the ECO round's first
+step.
+
+Trial ct-4
+----------
+
+The port-register pass now runs after the SRAM taps and their detailed
+placement. Trial ct-4 ran resize, detailed placement and the tree step at
+6 threads on run flow-c098d8d's global placement, with the threshold at
+0.2 ns:
+
+.. code-block:: text
+
+   Port registers, worst distance from their clock's mean at slow (ns), before the taps: core_clk 0.535 (47 registers) aclk 0.073 (96 registers) line_clk 0.104 (42 registers)
+     after: core_clk 0.211 (47 registers) aclk 0.073 (96 registers) line_clk 0.104 (42 registers)
+   Port registers moved to an earlier net (later than 0.2 ns after the mean): 1 leaves
+     core_clk    3 from clknet_5_14_0_test_clock_core_clk_1_regs     to clknet_1_0_1_test_clock_core_clk_1_regs      late 0.535
+
+The committed threshold, 0.3 ns, moves the same leaf here.
 
 Not done
 --------
 
-No run since flow-b352dcd has a sign-off: setup, clock-gate load and port
-skew on a routed and extracted database of the new tree step are not known,
-and the three items stay on the pending list with run flow-b352dcd's
-figures.
+No run since flow-b352dcd has a sign-off: setup after the ECO round, and
+port skew on a routed and extracted database of the tree step with the pass
+after the SRAM taps, are not known, and the three items stay on the pending
+list with run flow-b352dcd's figures.

@@ -197,20 +197,24 @@ run's database then passes). Release 1.0, built from the RTL before aa42940,
 stays the hand-off (run record "Stalled cells, multicast counts and run
 flow-b352dcd").
 
-The flow of c098d8d addresses the three misses, none of it signed off yet
-(run record "Port registers, gated roots and run flow-dabb245"): the `aclk`
-delay chains are legalized and laid in walk order before they are measured
-(the 13 registers of one `aclk` branch were 0.84 ns late from a chain whose
-23 stages lay in no order), late port registers of one leaf move to an
-earlier net of their branch, a gated tree's root stands beside its gate, and
-global placement's `buf_1` fanout buffers become `buf_2` while the later
-stages repair without `buf_1`. On run flow-b352dcd's placement the tree
-step then brings the worst `aclk` port register to 0.086 ns of its clock's
-mean at slow, against 0.57 ns in that run (trial ct-3). A first `make
-signoff` of dabb245, which kept `buf_1` out of synthesis too, got another
-placement whose detailed routing converged too slowly and was stopped (run
-flow-dabb245); `make signoff` of c098d8d (run flow-c098d8d) had not ended
-at the time of this commit.
+The flow at the head of the tree addresses the three misses, none of it
+signed off yet (run record "Port registers, gated roots and run
+flow-dabb245"): the `aclk` delay chains are legalized and laid in walk order
+before they are measured (the 13 registers of one `aclk` branch were 0.84
+ns late from a chain whose 23 stages lay in no order), late port registers
+of one leaf move to an earlier net of their branch after the SRAM taps, a
+gated tree's root stands beside its gate, and global placement's `buf_1`
+fanout buffers become `buf_2` while the later stages repair without
+`buf_1`. A first `make signoff` of dabb245, which kept `buf_1` out of
+synthesis too, got another placement whose detailed routing converged too
+slowly and was stopped (run flow-dabb245). `make signoff` of c098d8d (run
+flow-c098d8d) routed its base flow in 89 minutes; on that routed base,
+before the ECO round, the sign-off's clock check passed `aclk` port skew
+and the clock-gate load, and read 0.590 ns of `core_clk` port skew at three
+`u_mbist` registers, which the port-register pass had measured before the
+SRAM taps loaded their branch. The run was stopped there, and the pass now
+runs after the taps (trial ct-4: 0.535 ns before it, 0.211 after, with
+placement parasitics).
 
 The earlier runs of this flow led to the ECO's present form. A `make
 signoff` of 29be75d (run flow-29be75d) ran one ECO round and ended with
