@@ -528,11 +528,11 @@ Area is the standard-cell area without the SRAMs.
      - 0 (router)
      - 606,440 before the ECO
    * - ct-4
-     - tree (resize, detailed placement, tree and repair of flow-c098d8d's global placement, port-register pass after the SRAM taps, 6 threads)
-     - worst ``core_clk`` port register from the mean 0.535 before the pass, 0.211 after
+     - global route (resize, detailed placement, tree and repair of flow-c098d8d's global placement, port-register pass after the SRAM taps, 6 and 7 threads)
+     - worst ``core_clk`` port register from the mean 0.535 before the pass, 0.211 after (tree); 0.366 at global route, an early one
      -
      -
-     -
+     - 0
      -
      -
 

@@ -336,7 +336,15 @@ placement. Trial ct-4 ran resize, detailed placement and the tree step at
    Port registers moved to an earlier net (later than 0.2 ns after the mean): 1 leaves
      core_clk    3 from clknet_5_14_0_test_clock_core_clk_1_regs     to clknet_1_0_1_test_clock_core_clk_1_regs      late 0.535
 
-The committed threshold, 0.3 ns, moves the same leaf here.
+The committed threshold, 0.3 ns, moves the same leaf here. Global routing
+of ct-4 (7 threads) ended with no overflow on 3.42 m of wire. Read in a
+session of our own with the global-route parasitics and the ``func`` SDC,
+over the 54 registers that meet a functional port (the sign-off counts 47),
+the worst ``core_clk`` port register is now an early one,
+``u_cell_store.u_bank3.rdata_q[32]``, 0.366 ns before the mean, against
+0.528 ns for the ``u_mbist`` leaf in run flow-c098d8d's global route, which
+read 0.590 ns at sign-off once routed. Early registers are not moved by the
+pass, so this one is the next to watch; ``aclk`` reads 0.286 ns there.
 
 Not done
 --------
