@@ -46,10 +46,10 @@ three clocks running, is 16 cycles of its own clock. This covers the release
 of the ingress FIFO (2 cycles of the other clock), the clearing of that side's
 pointer (1 cycle) and its four-stage pointer synchronizer, with margin.
 
-Every reset needs all three clocks running, with one exception. ``line_clk``
-is the deframer's recovered clock and can stop, and while it is stopped
-``line_rst_n`` must be held asserted. It is released no sooner than 16 line
-cycles after ``line_clk`` runs again.
+A reset may be asserted while clocks are stopped, and its 16 cycles count only
+while all three clocks run. A core reset while ``line_clk`` is stopped needs
+``line_rst_n`` asserted as well, from no later than the assertion of
+``core_rst_n`` until at least 16 line cycles after ``line_clk`` runs again.
 
 What a reset of one domain alone does:
 
