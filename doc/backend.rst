@@ -390,7 +390,17 @@ OpenROAD session of its own:
    One round was not enough at flow-29be75d: the round's own routing and
    electrical fix moved wires that its repair had not seen, and left func
    setup at -0.849 ns and two nets at 485 and 450 fF.
-8. ORFS's final report and GDS steps run in the ECO variant, and the kit's
+8. Upsize. The sign-off extracts the result of the last round, and in one
+   session a mode each ``sg13g2_nand2b_1`` that drives a pin of a path
+   missing setup there becomes a ``sg13g2_nand2b_2``, kept where the path's
+   slack rises and the mode's worst hold slack does not fall. The kit gives
+   these two cells footprints of their own, where every other family shares
+   one across its drive strengths, and the platform has the resizer match
+   footprints, so no repair before this step can upsize a ``nand2b_1``. The
+   nets that it changed are routed as in step 5. In run flow-a851793 the one
+   setup miss after the two rounds (-0.064 ns at slow in ``func``) ended in
+   a ``nand2b_1`` that drove 141.7 fF with 1.33 ns of slew.
+9. ORFS's final report and GDS steps run in the ECO variant, and the kit's
    metal DRC runs on the GDS; a marker stops the round.
 
 Power windows

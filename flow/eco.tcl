@@ -489,7 +489,7 @@ if { $step eq "electrical" } {
 
 set mode $::env(IPP_MODE)
 load_mode $mode
-report_mode $mode "before [expr { $step eq "repair" ? "repair" : "routing" }]"
+report_mode $mode "before [expr { $step eq "check" ? "routing" : $step }]"
 if { $step eq "check" } {
   exit
 }
@@ -515,6 +515,71 @@ foreach name [sram_input_nets $block] {
 }
 
 set_dont_touch $sram_nets
+
+# Upsizes that no repair of the flow can make
+# The kit gives sg13g2_nand2b_1 and sg13g2_nand2b_2 footprints of their own
+# (nand2b1 and nand2b2), where every other family shares one footprint across
+# its drive strengths, and the platform has the resizer match footprints, so
+# no repair of the flow can upsize a nand2b_1. In run flow-a851793 the one
+# setup miss after the two rounds (-0.064 ns at slow in func) ended in a
+# nand2b_1 that drove 141.7 fF with 1.33 ns of slew; as a nand2b_2 on the same
+# extraction the path met setup with +0.24 ns. This step follows the rounds
+# and reads the sign-off's extraction of their result: each nand2b_1 that
+# drives a pin of a path that misses setup becomes a nand2b_2, and the swap is
+# kept where it raises the path's slack and leaves the mode's worst hold slack
+# no lower.
+proc endpoint_slack { name } {
+  set ends [find_timing_paths -path_delay max -to $name]
+  if { [llength $ends] == 0 } {
+    utl::error FLW 976 "No setup path ends at $name"
+  }
+  return [get_property [lindex $ends 0] slack]
+}
+
+proc upsize_on_failing_paths { mode } {
+  # The paths are read first, since a swap updates the timing that they hold.
+  set candidates {}
+  foreach end [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    set end_name [get_full_name [get_property $end endpoint]]
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      if { [sta::pin_direction $pin] ne "output" || [catch { get_cells -of_objects $pin } cell] || $cell eq ""
+           || [get_property $cell ref_name] ne "sg13g2_nand2b_1" } {
+        continue
+      }
+      lappend candidates [list [get_full_name $cell] $end_name]
+    }
+  }
+  set swapped 0
+  foreach candidate $candidates {
+    lassign $candidate cell_name end_name
+    set cell [get_cells $cell_name]
+    if { [get_property $cell ref_name] ne "sg13g2_nand2b_1" } {
+      continue
+    }
+    set setup [endpoint_slack $end_name]
+    set hold [sta::worst_slack_cmd min]
+    replace_cell $cell sg13g2_nand2b_2
+    set upsized [endpoint_slack $end_name]
+    if { $upsized > $setup && [sta::worst_slack_cmd min] >= $hold } {
+      utl::report "Upsized $cell_name to sg13g2_nand2b_2: [format %.3f $setup] to [format %.3f $upsized] ns at $end_name"
+      incr swapped
+    } else {
+      replace_cell $cell sg13g2_nand2b_1
+    }
+  }
+  utl::info FLW 977 "Upsized $swapped of [llength $candidates] sg13g2_nand2b_1 on setup misses in $mode"
+}
+
+if { $step eq "upsize" } {
+  upsize_on_failing_paths $mode
+  unset_dont_touch $sram_nets
+  place_and_release $block $masters $before "Upsizing in $mode"
+  report_mode $mode "after upsizing"
+  global_route -end_incremental -allow_congestion
+  write_db $working
+  exit
+}
 
 # Slew and capacitance, then setup and hold at both corners
 # The clock tree and its sinks keep their places, so registers keep their size.

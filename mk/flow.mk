@@ -173,7 +173,10 @@ ECO_MODES := func shift capture
 # round left func setup at -0.849 ns (a buf_2 net's wire doubled from 74 to
 # 145 fF) and two nets at 485 and 450 fF that its electrical fix had read at
 # 221 and 230 fF. The next round repairs on the sign-off's extraction of that
-# result.
+# result. After the rounds, the upsize step gives each sg13g2_nand2b_1 on a
+# path that misses setup in the sign-off's extraction of their result the
+# drive that the repair cannot choose (flow/eco.tcl), and the route step
+# routes only the nets that it changed.
 ECO_ROUNDS := 1 2
 ECO_SETTINGS := $(call flow_settings,eco,ECO,ECO_ROUNDS=$(ECO_ROUNDS))
 ECO_PARASITICS := $(abspath $(BUILD))/signoff/ipp-eco-parasitics
@@ -208,6 +211,13 @@ $(ECO_RESULTS)/6_final.gds: $(FLOW_STAMPS)/final_reported $(ECO_INPUTS) $(ECO_SE
 		$(ECO_STEP) RUN_LOG_NAME_STEM=6_0_eco_r$${round}_electrical IPP_ECO_STEP=electrical IPP_ECO_ROUND=$$round \
 			IPP_ECO_ROUTED_PARASITICS=$(ECO_PARASITICS)-routed/parasitics; \
 	done
+	cp $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_0_eco.odb
+	cp $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.odb
+	signoff run signoff/ipp.toml -D flow=$(ECO_VARIANT) --only parasitics -j $(NUM_CORES) --out $(ECO_PARASITICS)
+	for mode in $(ECO_MODES); do \
+		$(ECO_STEP) RUN_LOG_NAME_STEM=6_0_eco_upsize_$$mode IPP_ECO_STEP=upsize IPP_MODE=$$mode || exit 1; \
+	done
+	$(ECO_STEP) RUN_LOG_NAME_STEM=6_0_eco_upsize_route IPP_ECO_STEP=route
 	$(ECO_ORFS) do-6_report do-gds
 	scripts/eco_drc.sh $(ECO_RESULTS)/6_final.gds $(ECO_REPORTS)/6_final_drc.lyrdb $(NUM_CORES)
 	$(call stage_report,6_final,$(ECO_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final.spef,$(ECO_ORFS))
