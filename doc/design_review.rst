@@ -884,10 +884,17 @@ run after it.
        of them (and the RTL of aa42940), misses setup by 0.127 ns through
        buf_1 buffers that global placement's timing pass built, which the
        ECO leaves in place. From c098d8d those become buf_2 in the global
-       placement hook and the later stages repair without buf_1; no
-       sign-off has been made of that flow yet, so the finding stays open.
+       placement hook and the later stages repair without buf_1. Run
+       flow-a851793, ``make signoff`` of a851793 with all of these, missed
+       setup by 0.064 ns at one endpoint through a ``sg13g2_nand2b_1`` that
+       the footprint rule kept every repair from upsizing; the upsize step
+       of 59617c2, run on that database as trial up-1, gave +0.213 ns, and
+       the sign-off on up-1 read SIGNOFF OPEN for ``ipp-func``, with the
+       outline goal alone open. No ``make signoff`` of 59617c2
+       has been run, so the finding stays open.
      - Run record "Rerouted nets and the ECO round" (net-by-net comparison
        of the prepare step's database, the prepare step's global route with
        and without ``-allow_congestion``, the ``func`` repair with and
        without the parasitics source, trials eco-r and eco-s); run record
-       "Port registers, gated roots and run flow-dabb245"
+       "Port registers, gated roots and run flow-dabb245"; run record
+       "Run flow-a851793 and the upsize step"

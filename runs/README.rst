@@ -9,7 +9,8 @@ groups by channel", "Floorplans at 56%", "Global-route reserves and
 route-13", "Weak drivers, the ECO script and route-14", "The electrical
 step and release 1.0", "Candidates at 56%", "Rerouted nets and the ECO
 round", "Stalled cells, multicast counts and run flow-b352dcd" and "Port
-registers, gated roots and run flow-dabb245" for the flow,
+registers, gated roots and run flow-dabb245" and "Run flow-a851793 and the
+upsize step" for the flow,
 and "Function checks" for the sign-off's function checks.
 
 Up to place-5, timing is at the slow corner with 5% OCV and the flow's SDC,
@@ -534,6 +535,22 @@ Area is the standard-cell area without the SRAMs.
      -
      - 0
      -
+     -
+   * - flow-a851793
+     - sign-off (``make signoff`` of a851793 on a clean clone, 8 threads)
+     - -2.261 (``func``, sign-off on the routed base before the ECO); -0.064 (``func``, sign-off on the ECO database, 1 endpoint)
+     - -0.064
+     - +0.051
+     - 0
+     - 0 (router)
+     -
+   * - up-1
+     - sign-off checks (upsize step of 59617c2 on flow-a851793's ECO database, 8 threads)
+     - +0.213 (``func``); +0.272 (``shift`` and ``capture``)
+     - 0.00
+     - +0.051
+     - 0
+     - 0 (router)
      -
 
 From cts-1 on, timing is per mode from the mode's own SDC with propagated

@@ -1,0 +1,224 @@
+Run flow-a851793 and the upsize step
+====================================
+
+``make signoff`` of a851793 (run flow-a851793) is the first run of the
+current RTL (aa42940) with the tree step of run record "Port registers,
+gated roots and run flow-dabb245" to reach the sign-off. Before the ECO
+round its routed base passed port skew at every corner; after the round one
+setup path missed at slow in ``func`` by 0.064 ns, through a
+``sg13g2_nand2b_1`` that no repair of the flow may upsize. The ECO now ends
+with an upsize step for such cells (59617c2), and trial up-1 ran that step
+on this run's ECO database.
+
+Run flow-a851793
+----------------
+
+``make signoff NUM_CORES=8`` of a851793 on a clean clone beside the lock,
+with an empty build folder under ``/var/cache``, from 01:59. Synthesis to
+the end of global routing took 26 minutes, and the placement is run
+flow-c098d8d's, since nothing that placement reads changed. The tree step's
+report (``4_cts_sram_clock.rpt``) gives trial ct-4's figures:
+
+.. code-block:: text
+
+   Port registers, worst distance from their clock's mean at slow (ns), before the taps: line_clk 0.104 (42 registers) aclk 0.073 (96 registers) core_clk 0.535 (47 registers)
+     after: line_clk 0.104 (42 registers) aclk 0.073 (96 registers) core_clk 0.211 (47 registers)
+   Port registers moved to an earlier net (later than 0.3 ns after the mean): 1 leaves
+     core_clk    3 from clknet_5_14_0_test_clock_core_clk_1_regs     to clknet_1_0_1_test_clock_core_clk_1_regs      late 0.535
+   Roots of gated trees moved beside their gates (farther than 60 um): 1
+     clkbuf_0_u_lookup.result_clk                 u_lookup.u_result_gate.u_cell               423 um
+
+Global routing ended with no overflow on 3.42 m of wire. Detailed routing
+of the base flow had no violation from its fourth iteration on and took 47
+minutes (run flow-c098d8d: iteration 6, 89 minutes for the whole base).
+
+On the routed base, before the ECO round, ``signoff run --only
+parasitics,slack,clocks,electrical -D flow=base`` (own ``--out``, 4
+threads) read:
+
+.. code-block:: text
+
+   port_skew/func/slow_1p08V_125C/aclk pass 0.31447 ns (at most 0.5144), u_axi_regs.slave_state[0]$_DFF_PN1_/CLK at 5.11, mean 4.795; 0 of 95 port registers over
+   port_skew/func/slow_1p08V_125C/core_clk pass 0.42567 ns (at most 0.5), u_cell_store.u_bank3.rdata_q[32]$_DFF_P_/CLK at 3.639, mean 4.064; 0 of 47 port registers over
+   port_skew/func/slow_1p08V_125C/line_clk pass 0.12617 ns (at most 0.5), u_lane_rx.data_q[2]$_DFF_P_/CLK at 2.102, mean 1.975; 0 of 41 port registers over
+
+The worst ``core_clk`` port register is the early one that trial ct-4
+showed at global route. The base's setup in ``func`` read -2.261 ns, with
+159 slew pins over at slow, which the ECO round repairs. The 12 nets that
+the base's extraction leaves without parasitics (run flow-c098d8d had them
+too) are those of the tree builder's buffers named after the port bits
+``scan_clk[0]`` to ``scan_clk[2]``: reading that SPEF in a session of our
+own, OpenSTA finds no instance ``clkbuf_0_scan_clk\[0\]`` (STA-1648) and no
+net ``clkbuf_0_scan_clk\[0\]`` (STA-1650), so their parasitics are dropped.
+The ECO round's first step renames them, and the ECO database passes the
+parasitics check.
+
+The ECO round's two rounds ran from 03:20 to 05:17. On its database,
+``signoff run --only parasitics,slack,clocks,electrical -D flow=base_eco``
+(own ``--out``, 4 threads) read parasitics, clocks and electrical passing
+(apart from the pending rows that no longer fail), hold +0.051 ns, and one
+setup miss:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.064073 ns (at least 0), u_multicast.read_ptr_q[0]$_DFFE_PN0P_/Q to u_multicast.cl_addr_q[8]$_DFF_P_/D; 1 of 11981 endpoints miss, by 0.06407 ns in all
+
+The path's last stage is ``_24477_``, a ``sg13g2_nand2b_1`` that drives
+141.7 fF with 1.33 ns of slew into the register's D pin (1.27 ns of delay,
+and 0.64 ns of setup time at that slew); ``_24457_``, earlier on the path,
+is a ``nand2b_1`` too. The repair steps of the round run with the
+platform's ``MATCH_CELL_FOOTPRINT``, and the kit's Liberty gives
+``sg13g2_nand2b_1`` the footprint ``nand2b1`` and ``sg13g2_nand2b_2`` the
+footprint ``nand2b2``, where every other family that has two or more drive
+strengths shares one footprint across them. No repair of the flow could
+therefore make this cell stronger, and the round's second check read the
+same path at -0.088 ns before routing. In a session of our own on the same
+database and extraction, with the ``func`` SDC at slow, replacing
+``_24477_`` by a ``nand2b_2`` took the worst setup slack from -0.064 to
++0.236 ns.
+
+The run's own verdict is given under "Sign-off of run flow-a851793" below.
+
+Trial up-1
+----------
+
+The upsize step (59617c2, step 8 of the back-end document's ECO list) reads
+the sign-off's extraction of the last round's result, and in one session a
+mode replaces each ``nand2b_1`` that drives a pin of a path that misses
+setup by a ``nand2b_2``, keeping the swap where the path's slack rises and
+the mode's worst hold slack does not fall. The nets that it changed are then
+routed as in the round's routing step. Trial up-1 ran these sessions by
+hand, at 8 threads as ``make signoff`` does, on a copy of run
+flow-a851793's ECO database (``6_1_fill.odb``), with the extraction of the
+sign-off run above, and then ORFS's final report and GDS steps:
+
+.. code-block:: text
+
+   Mode func, before upsize
+   worst slack max -0.064
+   worst slack min 0.051
+   Upsized _24457_ to sg13g2_nand2b_2: -0.064 to -0.023 ns at u_multicast.cl_addr_q[8]$_DFF_P_/D
+   Upsized _24477_ to sg13g2_nand2b_2: -0.023 to 0.484 ns at u_multicast.cl_addr_q[8]$_DFF_P_/D
+   [INFO FLW-0977] Upsized 2 of 2 sg13g2_nand2b_1 on setup misses in func
+   Mode func, after upsizing
+   worst slack max 0.236
+   worst slack min 0.051
+
+``shift`` and ``capture`` had no miss and no swap. Legalization moved two
+cells by up to 1.4 µm, three nets were routed again, and detailed routing
+ended with no violation. The trial differs from what ``make signoff`` of
+59617c2 would do in one point: the step read the sign-off's extraction of
+ORFS's final database of the round rather than of its ``6_1_fill.odb``, from
+which that database is written. The kit's metal DRC of the ECO recipe was
+not run on the trial's GDS; the sign-off's DRC check was.
+
+``signoff run --only parasitics,slack,clocks,electrical,routing,antenna -D
+flow=base_eco`` on the trial (own ``--out``, 4 threads) passed every item
+apart from the three pending rows under which nothing fails any more:
+
+.. code-block:: text
+
+   figures: wire_length_um=2.8106e+06 period_ns=8.5734 setup_slack_ns=0.21252 hold_slack_ns=0.051028
+
+Setup at slow is +0.213 ns in ``func`` and +0.272 ns in ``shift`` and
+``capture``; hold is +0.051 ns at fast.
+
+Sign-off of run flow-a851793
+----------------------------
+
+The run's ``signoff run`` of ``ipp-func`` (``build/signoff/ipp-func`` of the
+run's build) ended as follows:
+
+.. code-block:: text
+
+   OPEN  rebuilt      1 of 4 items passed, 0 s
+   FAIL  electrical   28 of 29 items passed, 286 s
+   OPEN  slack        56 of 57 items passed, 288 s
+   FAIL  clocks       39 of 40 items passed, 532 s
+   PASS  drc          3 of 3 items passed, 2616 s
+   OPEN  goals        4 of 5 items passed, 0 s
+   OPEN  record       16 of 18 items passed, 0 s
+   SIGNOFF FAIL ipp-func (not signed off): 25 passed; failed: clocks, electrical; open: slack, rebuilt, goals, record; not applicable: frozen, levels, faults
+
+``clocks`` and ``electrical`` fail only on the pending rows of run
+flow-b352dcd's port skew and clock-gate load, under which nothing fails
+any more; ``slack`` is the one setup miss above; ``rebuilt`` and ``record``
+compare with release 1.0's committed views and figures (wire length 2.811 m
+against 2.948 m, 3,152 excepted endpoints against 3,148). Every other check
+passes: bench, coverage (100% of lines, 448 of 449 branches), mutants (28 of
+30 with survivors 13 and 23, 20 of 20), gate-level simulation (24 of 24),
+equivalence, crossings, routing, antennas, DRC, LVS, power (26.07 mW) and IR
+(VDD 0.258%, VSS 0.2975%). The run's ``ipp-shift`` run (power and IR only)
+passed both, and the project's own scripts passed on its database: the
+four-state simulation of the RTL and both netlists, the hold-buffer area,
+the chain check, the scan-shift simulation and the shift IR stand-in
+(0.163% on both supplies); the IR maps were written. ``make density`` on its
+GDS, the recipe's last step, was still running when these records were
+written, so the run's wall-clock time is not given.
+
+Sign-off of trial up-1
+----------------------
+
+For the sign-off of the trial, the trial's build held the ECO database of
+trial up-1 and the hand-off views rebuilt from it by the recipe of ``make
+views`` run by hand (19 minutes). The views' LEF and Liberty were copied to
+``views/``, the five pending rows under which nothing fails on up-1 were
+removed, and ``signoff run signoff/ipp.toml -D flow=base_eco --record -j 7``
+ran on a checkout of 59617c2 with those changes. ``ipp-shift`` ran with
+``--only bench,size,placement,routing,power,ir,slack,constrained,exceptions,goals
+--record -j 4`` on a second checkout, and ``runs/signoff.csv`` takes the
+``ipp-func`` rows of the first and the ``ipp-shift`` rows of the second.
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      4 of 4 items passed, 0 s
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  size         2 of 2 items passed, 8 s
+   PASS  structure    7 of 7 items passed, 36 s
+   PASS  placement    3 of 3 items passed, 91 s
+   PASS  equiv        6 of 6 items passed, 177 s
+   PASS  grid         7 of 7 items passed, 186 s
+   PASS  antenna      1 of 1 items passed, 191 s
+   PASS  crossings    12 of 12 items passed, 196 s
+   PASS  parasitics   3 of 3 items passed, 238 s
+   PASS  electrical   28 of 28 items passed, 244 s
+   PASS  corners      15 of 15 items passed, 245 s
+   PASS  slack        57 of 57 items passed, 247 s
+   PASS  coverage     3 of 3 items passed, 389 s
+   PASS  bench        17 of 17 items passed, 503 s
+   PASS  constrained  26 of 26 items passed, 562 s
+   PASS  clocks       39 of 39 items passed, 562 s
+   PASS  power        5 of 5 items passed, 562 s
+   PASS  exceptions   3 of 3 items passed, 563 s
+   PASS  sdc          31 of 31 items passed, 571 s
+   PASS  macros       11 of 11 items passed, 777 s
+   PASS  routing      6 of 6 items passed, 798 s
+   PASS  ir           2 of 2 items passed, 826 s
+   PASS  gatesim      24 of 24 items passed, 865 s
+   PASS  lvs          11 of 11 items passed, 1104 s
+   PASS  mutants      2 of 2 items passed, 1174 s
+   PASS  rtl          6 of 6 items passed, 1179 s
+   PASS  drc          3 of 3 items passed, 2535 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   OPEN  goals        4 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN ipp-func (not signed off): 29 passed; open: goals; not applicable: frozen, levels, faults, record
+
+Every check passes except the outline goal, which is on the pending list;
+``record`` is not applicable in a ``--record`` run, and ``rebuilt`` passes
+against the copied views. Setup at slow is +0.213 ns in ``func``
+(``u_multicast.read_ptr_q[0]`` to ``u_multicast.cl_addr_q[3]``) and +0.272
+ns in ``shift`` and ``capture``, hold +0.051 ns at fast, power 26.07 mW, IR
+VDD 0.258% and VSS 0.2975%, mutants 28 of 30 (survivors 13 and 23) and 20 of
+20, gate-level simulation 24 of 24.
+
+``ipp-shift`` passed the nine other groups that it ran, with the outline goal open
+(power 26.67 mW on ``test=shift``, IR VDD 0.165% and VSS 0.165%). On the
+trial's database, ``make hold-area`` gave 2.84% (17,358 µm² of 610,446), ``make
+check-scan`` and ``make scan-shift`` passed (eight chains of 637 to 639 flops,
+seven lockup latches), and ``make density`` passed on the trial's hand-off
+GDS. The four-state simulations, ``make shift-ir``, the IR maps,
+``make antenna-strict`` and ``make try-views`` were not run on the trial.

@@ -8,17 +8,19 @@ switch-element planes of the fabric on grant, with multicast by copy lists. It
 is a flat block in IHP SG13G2 with ten SRAMs, a 116.64 MHz core clock, full
 scan in four staggered shift groups, memory BIST and clock gating throughout.
 
-![Routed block of release 1.0](runs/release_1.png)
+![Routed block of trial up-1](runs/up_1.png)
 
-The picture is the routed block of release 1.0 after its timing ECO round,
-written by `flow/route_image.py`: the ways facing channel A, the banks facing
-channel B, the copy list and the link memory facing the south band, and the
-signal layers Metal2 to TopMetal1.
+The picture is the routed block of trial up-1 (the current RTL, run
+flow-a851793's database after the ECO round and the upsize step), written by
+`flow/route_image.py`: the ways facing channel A, the banks facing channel
+B, the copy list and the link memory facing the south band, and the signal
+layers Metal2 to TopMetal1. Release 1.0's is `runs/release_1.png`.
 
 ## Targets
 
-The block is not signed off. The third column gives release 1.0, the
-hand-off, built by one `make signoff` from a clean clone of commit 48341cd
+The block is not signed off. The third column gives release 1.0, the last
+database built by one `make signoff` from a clean clone (commit 48341cd, the
+RTL before aa42940)
 (the flow from synthesis to GDS, the timing ECO round, the hand-off views,
 the `signoff` command and the project's own scripts) in 2 h 23 min at 8
 threads. The sign-off's verdict on it is SIGNOFF OPEN for both variants,
@@ -27,37 +29,46 @@ same database was built first as trial eco-5 at commit 883f12a, whose
 `--record` runs wrote `runs/signoff.csv`, and its run record is "The
 electrical step and release 1.0" in `runs/`.
 
-The last column gives run flow-b352dcd, one `make signoff` of commit b352dcd
-(the RTL of aa42940, with the two mends described under "RTL freeze") from a
-clean clone at 8 threads, which took 4 h 36 min. Its verdict is SIGNOFF FAIL
-for `ipp-func`, with 24 checks passing: setup in `func`, one clock-gate load,
-port skew in `func` and the Gray-pointer entry of the crossings
-configuration fail, and `rebuilt` and `record` fail because the committed
-views and record are release 1.0's. These five stand in `signoff/pending`
-with their figures, and the crossings entry is corrected at e3d9376 (run
-record "Stalled cells, multicast counts and run flow-b352dcd").
+The last column gives trial up-1, the current RTL (aa42940) with the
+current flow: the database of run flow-a851793, one `make signoff` of
+commit a851793 from a clean clone at 8 threads, with the ECO's upsize step
+of 59617c2 run on it at 8 threads, the hand-off views rebuilt from it, and
+the `signoff` command run on it with `--record` (run record "Run
+flow-a851793 and the upsize step"). Its verdict is SIGNOFF OPEN
+for `ipp-func`: every check passes except the outline goal (29 passed,
+`record` not applicable in a `--record` run), and the `ipp-shift` run's
+groups (power, IR, timing, routing, bench and the figures that it records)
+pass, the outline goal aside. The committed LEF and Liberty under `views/`
+and `runs/signoff.csv` are up-1's, so up-1 is the hand-off of the current
+RTL. Run flow-a851793's own verdict, before the upsize step, is SIGNOFF FAIL
+for `ipp-func` with 25 checks passing: setup in `func` (-0.064 ns at one endpoint), `rebuilt` and
+`record` (against release 1.0's views and record) and the outline goal are
+open, and `clocks` and `electrical` fail only on pending rows under which
+nothing failed any more, since port skew and the clock-gate load passed.
+`make signoff` of the current commit, which runs the upsize step itself, has
+not been run.
 
-| Target | Specification | Release 1.0 | Commit, run | flow-b352dcd (b352dcd, RTL aa42940) |
+| Target | Specification | Release 1.0 | Commit, run | up-1 (59617c2 on run flow-a851793, RTL aa42940) |
 |---|---|---|---|---|
-| Setup at slow with OCV, `func` | met | +0.087 ns (`u_axi_regs.counter[9]`); +1.918 ns at typical, +2.416 ns at fast | 48341cd, release 1.0 | -0.127 ns at 2 endpoints (`u_multicast.cl_addr_q[7]`, TNS -0.153 ns, pending); +1.566 ns at typical, +2.302 ns at fast |
-| Setup at slow, `shift` and `capture` | met | +0.239 ns; test-mode output budgets met | 48341cd, release 1.0 | +0.379 ns; test-mode output budgets met |
-| Hold at slow, typical and fast | met | met in every mode at every corner, worst +0.034 ns | 48341cd, release 1.0 | met in every mode at every corner, worst +0.050 ns |
-| Slew, capacitance and fanout | within the Liberty limits | none over at any corner; worst slew 0.573 ns against 0.595 at an SRAM input at slow, worst load 59.3 fF against 64 at an SRAM output | 48341cd, release 1.0 | one pin over at slow in every mode: `u_lookup.u_result_gate.u_cell/GCLK` loads 315.1 fF against 300 (pending); worst slew 0.562 ns against 0.595 at an SRAM input at slow, worst SRAM load 54.0 fF against 64 |
+| Setup at slow with OCV, `func` | met | +0.087 ns (`u_axi_regs.counter[9]`); +1.918 ns at typical, +2.416 ns at fast | 48341cd, release 1.0 | +0.213 ns (`u_multicast.cl_addr_q[3]`); +2.092 ns at typical, +2.694 ns at fast; run flow-a851793 before the upsize step -0.064 ns at 1 endpoint |
+| Setup at slow, `shift` and `capture` | met | +0.239 ns; test-mode output budgets met | 48341cd, release 1.0 | +0.272 ns; test-mode output budgets met |
+| Hold at slow, typical and fast | met | met in every mode at every corner, worst +0.034 ns | 48341cd, release 1.0 | met in every mode at every corner, worst +0.051 ns |
+| Slew, capacitance and fanout | within the Liberty limits | none over at any corner; worst slew 0.573 ns against 0.595 at an SRAM input at slow, worst load 59.3 fF against 64 at an SRAM output | 48341cd, release 1.0 | none over at any corner; worst slew 0.546 ns against 0.595 at an SRAM input at slow, worst load 60.7 fF against 64 at an SRAM output |
 | Routing | Metal1 to TopMetal1, clean | no violation, no TopMetal2 shape | 48341cd, release 1.0 | no violation, no TopMetal2 shape |
-| DRC, LVS, antennas | clean | pass, pass, pass; the kit's stricter antenna count gives four nets at 200.9 to 208.9 against 200; the hand-off GDS of release 1.0 misses the kit's density rules, which the fill of 15fb4dc meets on the same database | 48341cd, release 1.0; eco-5 | pass, pass, pass; the kit's density deck passes on the hand-off GDS, and the stricter antenna count was not run |
+| DRC, LVS, antennas | clean | pass, pass, pass; the kit's stricter antenna count gives four nets at 200.9 to 208.9 against 200; the hand-off GDS of release 1.0 misses the kit's density rules, which the fill of 15fb4dc meets on the same database | 48341cd, release 1.0; eco-5 | pass, pass, pass; the kit's density deck passes on the hand-off GDS (`make density` on up-1's views), and the stricter antenna count was not run |
 | Clock-pin slew | 150 ps at typical (the command's) | 53 ps, no pin over | 48341cd, release 1.0 | 55 ps, no pin over |
-| Port skew | 0.5 ns in `func` (the command's), 3% of 40 ns in the test modes | 0.416 ns in `func` (core_clk), 0.405 ns in the test modes (`scan_clk2`) | 48341cd, release 1.0 | 0.844 ns in `func` for aclk and 0.788 ns for core_clk at slow (pending); 1.093 ns in the test modes (`scan_clk2`) |
+| Port skew | 0.5 ns in `func` (the command's), 3% of 40 ns in the test modes | 0.416 ns in `func` (core_clk), 0.405 ns in the test modes (`scan_clk2`) | 48341cd, release 1.0 | 0.426 ns in `func` (core_clk, an early register), 0.429 ns in the test modes (`scan_clk3`) |
 | Cells | about 32,000 (at most 64,000) | 18,720 synthesized, `RECYCLE_DEPTH` 64 | 48341cd, release 1.0 | 18,662 synthesized, `RECYCLE_DEPTH` 64 |
-| Standard-cell area | | 609,729 µm² after the ECO round | 48341cd, release 1.0 | 607,154 µm² after the ECO |
+| Standard-cell area | | 609,729 µm² after the ECO round | 48341cd, release 1.0 | 610,446 µm² after the ECO |
 | Utilization at start | 56% | 44.0% (pending) | 48341cd, release 1.0 | release 1.0's floorplan, not measured again (pending) |
 | Outline | 1.6:1, at most 2,300,000 µm² (56%), fixed at RTL freeze | 2,016.00 by 1,260.00 µm, 2,540,160 µm² (pending); at the 56% outline of 1,915.20 by 1,195.74 µm no floorplan routes: the best, tm11, ends global routing with 485 of overflow | 48341cd, release 1.0; 47be6bc, tm11 | as release 1.0 (pending) |
 | Receive rate | at most 13.25 line clocks per cell | 13.25 | 48341cd, release 1.0 | 13.25 |
 | Transmit rate | at most 18 core cycles per cell | 18.00 | 48341cd, release 1.0 | 18.00 |
-| Scan chains | eight, two per group, lengths within 2% | 636 to 639 flops (0.47%), groups of 1,274 and 1,275, five lockup latches, one idle register per SRAM off the chains; the chain check and the scan-shift simulation pass on the final database | 48341cd, release 1.0 | 637 to 639 flops (0.31%), groups of 1,275 and 1,276, seven lockup latches, one idle register per SRAM off the chains; the chain check and the scan-shift simulation pass on the final database |
-| Hold buffers | under 8% of standard-cell area | 3.35% (20,412 µm²), 0.05% on SRAM inputs | 48341cd, release 1.0 | 3.00% (18,191 µm²), 0.02% on SRAM inputs |
-| Static IR drop, `func` | 2% at 1.25 times peak (1.6% at peak) | VDD 0.225% (2.70 mV), VSS 0.226% (2.71 mV) at 26.25 mW over the workload's full-rate window (20 to 48 µs); maps `runs/ir/ir_func_*.png` | 48341cd, release 1.0 | VDD 0.238% (2.85 mV), VSS 0.283% (3.39 mV) at 25.87 mW over the same window |
-| Static IR drop, `shift` | 2% at 1.25 times peak (1.6% at peak) | VDD 0.180% (2.16 mV), VSS 0.170% (2.04 mV) at 27.09 mW over the random-pattern part of `test=shift` (161 to 323 µs); maps `runs/ir/ir_shift_*.png` | 48341cd, release 1.0 | VDD 0.165% (1.98 mV), VSS 0.166% (1.99 mV) at 26.59 mW over the same window |
-| Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches (451 of 452: an AXI write accepted while the core is not running) | 48341cd, release 1.0 | 100% of lines, 99.8% of branches (448 of 449, the same AXI write while the core is not running) |
+| Scan chains | eight, two per group, lengths within 2% | 636 to 639 flops (0.47%), groups of 1,274 and 1,275, five lockup latches, one idle register per SRAM off the chains; the chain check and the scan-shift simulation pass on the final database | 48341cd, release 1.0 | 637 to 639 flops (0.31%), groups of 1,275 and 1,276, seven lockup latches, one idle register per SRAM off the chains; the chain check and the scan-shift simulation pass on up-1's database |
+| Hold buffers | under 8% of standard-cell area | 3.35% (20,412 µm²), 0.05% on SRAM inputs | 48341cd, release 1.0 | 2.84% (17,358 µm²), 0.02% on SRAM inputs |
+| Static IR drop, `func` | 2% at 1.25 times peak (1.6% at peak) | VDD 0.225% (2.70 mV), VSS 0.226% (2.71 mV) at 26.25 mW over the workload's full-rate window (20 to 48 µs); maps `runs/ir/ir_func_*.png` | 48341cd, release 1.0 | VDD 0.258% (3.09 mV), VSS 0.2975% (3.57 mV) at 26.07 mW over the same window |
+| Static IR drop, `shift` | 2% at 1.25 times peak (1.6% at peak) | VDD 0.180% (2.16 mV), VSS 0.170% (2.04 mV) at 27.09 mW over the random-pattern part of `test=shift` (161 to 323 µs); maps `runs/ir/ir_shift_*.png` | 48341cd, release 1.0 | VDD 0.165% (1.97 mV), VSS 0.165% (1.98 mV) at 26.67 mW over the same window |
+| Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches (451 of 452: an AXI write accepted while the core is not running) | 48341cd, release 1.0 | 100% of lines, 99.8% of branches (448 of 449, an AXI write accepted while the core is not running) |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (survivors 13 and 24 shown equivalent in the design review), 20 of 20 | 48341cd, release 1.0 | 28 of 30 (survivors 13 and 23, shown equivalent in the design review), 20 of 20 |
 | Gate-level simulation | the command's items | 22 of 22 | 48341cd, release 1.0 | 24 of 24 |
 
@@ -135,10 +146,11 @@ the sign-off's estimates from simulated activity in the stated windows,
 without glitch power. The hand-off views (`make views`: GDS with metal fill,
 netlists with and without physical-only cells, LEF, Liberty at slow and fast
 for each mode, SPEF, SDC by mode and corner, chain description) are rebuilt
-by the same command, and the committed LEF and Liberty under `views/` equal
-the built ones (the sign-off's `rebuilt`). `make try-views` places and times
-them in a small chip top at both corners (run record "Hand-off views tried
-in a chip top"). The integration notes are `doc/integration.rst`.
+by the same command, and at commit 48341cd the committed LEF and Liberty
+under `views/` equalled the built ones (the sign-off's `rebuilt`). `make
+try-views` placed and timed release 1.0's views in a small chip top at both
+corners (run record "Hand-off views tried in a chip top"); it was not run on
+up-1's. The integration notes are `doc/integration.rst`.
 
 Two checks outside the command were run on the same database (trial eco-5,
 whose final DEF and netlist are byte-identical to release 1.0's). The
@@ -148,8 +160,7 @@ kit's density rules: global density is 33.1% on Activ, 34.2% on Metal1,
 Metal2 falls under 25% in one 800 µm window. The fill of commit 15fb4dc
 meets them: `make views` at that commit on a copy of release 1.0's build,
 then `make density`, gave PASS with only TM2.c left to the chip, and its LEF
-and Liberty equal release 1.0's. So the views built at the current commit
-differ from release 1.0's in their fill only. The kit's antenna deck, made stricter so
+and Liberty equal release 1.0's. The kit's antenna deck, made stricter so
 that a diode joined only through a higher metal does not count, marks four
 nets with cumulative ratios of 200.9 to 208.9 against 200. Both are open.
 
@@ -163,8 +174,7 @@ it in these points:
   placement are no longer release 1.0's.
 
 - The supply taps are 8 by 8 µm TopMetal1 pads that take 16 TopVia2 cuts
-  (design review F5), so the committed LEF, which is release 1.0's, no
-  longer equals a rebuilt one until the views are committed again.
+  (design review F5). The committed LEF and Liberty are trial up-1's.
 - `make signoff` runs the kit's density deck on the hand-off GDS
   (`make density`), whose fill passes it (design review V2).
 - The region check divides each region's cells by its rows. Release 1.0's
@@ -178,43 +188,37 @@ it in these points:
   so that nets which a step did not change keep their wires, and its repair
   sessions estimate the nets that they make or change from placement
   instead of counting them as ideal wires and buffer with buf_2 and up
-  (design review G7, run record "Rerouted nets and the ECO round").
+  (design review G7, run record "Rerouted nets and the ECO round"). After
+  the rounds, an upsize step makes each `sg13g2_nand2b_1` on a path that
+  misses setup a `sg13g2_nand2b_2` (run record "Run flow-a851793 and the
+  upsize step").
 
-Run flow-b352dcd, `make signoff` of b352dcd on a clean clone beside the lock
-at 8 threads, built the current RTL (aa42940) with the current flow from
-synthesis to the views and ended after 4 h 36 min with SIGNOFF FAIL for ipp-
-func. Its targets are in the last column of the table above. Setup at slow in
-`func` misses by 0.127 ns at 2 endpoints (`u_multicast.cl_addr_q[7]` and
-`[8]`, TNS -0.153 ns), through five buf_1 fanout buffers that the base flow's
-placement repair built, and the clock gate of the lookup's result register
-loads 315.1 fF against 300 at slow, where its one wire runs to the root buffer
-of its tree. Port skew in `func` at slow reads 0.844 ns for `aclk` and 0.788
-ns for `core_clk` against 0.5. These three stand on the pending list, as do
-`rebuilt` and `record`, since the views of this database were not committed. The crossings check failed on a
-configuration entry that named a register of release 1.0's netlist, which no
-longer exists, and the entry is corrected (the crossings check alone on the
-run's database then passes). Release 1.0, built from the RTL before aa42940,
-stays the hand-off (run record "Stalled cells, multicast counts and run
-flow-b352dcd").
+Run flow-b352dcd, `make signoff` of b352dcd on a clean clone, built the
+current RTL (aa42940) first and ended with SIGNOFF FAIL for ipp-func: setup
+in `func` -0.127 ns through buf_1 fanout buffers of global placement's
+timing repair, one clock-gate output at 315.1 fF against 300, and port skew
+in `func` of 0.844 ns (`aclk`) and 0.788 ns (`core_clk`) (run record
+"Stalled cells, multicast counts and run flow-b352dcd"). The flow now
+legalizes the `aclk` delay chains and lays them in walk order before they
+are measured, moves late port registers of one leaf to an earlier net of
+their branch after the SRAM taps, stands a gated tree's root beside its
+gate, and turns global placement's `buf_1` fanout buffers into `buf_2`
+while the later stages repair without `buf_1` (run record "Port registers,
+gated roots and run flow-dabb245", runs flow-dabb245 and flow-c098d8d and
+trials ct-1 to ct-4).
 
-The flow at the head of the tree addresses the three misses, none of it
-signed off yet (run record "Port registers, gated roots and run
-flow-dabb245"): the `aclk` delay chains are legalized and laid in walk order
-before they are measured (the 13 registers of one `aclk` branch were 0.84
-ns late from a chain whose 23 stages lay in no order), late port registers
-of one leaf move to an earlier net of their branch after the SRAM taps, a
-gated tree's root stands beside its gate, and global placement's `buf_1`
-fanout buffers become `buf_2` while the later stages repair without
-`buf_1`. A first `make signoff` of dabb245, which kept `buf_1` out of
-synthesis too, got another placement whose detailed routing converged too
-slowly and was stopped (run flow-dabb245). `make signoff` of c098d8d (run
-flow-c098d8d) routed its base flow in 89 minutes; on that routed base,
-before the ECO round, the sign-off's clock check passed `aclk` port skew
-and the clock-gate load, and read 0.590 ns of `core_clk` port skew at three
-`u_mbist` registers, which the port-register pass had measured before the
-SRAM taps loaded their branch. The run was stopped there, and the pass now
-runs after the taps (trial ct-4: 0.535 ns before it, 0.211 after, with
-placement parasitics).
+Run flow-a851793, `make signoff` of a851793 on a clean clone at 8 threads,
+routed its base flow with no violation and, on the routed base, passed port
+skew at every corner (worst `core_clk` port register 0.426 ns from the
+mean) and the clock-gate load. After the ECO round one path missed setup at
+slow in `func`, by 0.064 ns at `u_multicast.cl_addr_q[8]`, through a
+`sg13g2_nand2b_1` that drove 141.7 fF with 1.33 ns of slew. The kit gives
+`nand2b_1` and `nand2b_2` footprints of their own and the platform has the
+resizer match footprints, so no repair of the flow could upsize it. The ECO
+now ends with an upsize step for such cells (59617c2, back-end document,
+"Timing ECO", step 8), and trial up-1 ran it on the run's ECO database: two
+cells upsized, three nets routed again with no violation, and setup +0.213
+ns in `func` (run record "Run flow-a851793 and the upsize step").
 
 The earlier runs of this flow led to the ECO's present form. A `make
 signoff` of 29be75d (run flow-29be75d) ran one ECO round and ended with
