@@ -152,9 +152,9 @@ equivalence, crossings, routing, antennas, DRC, LVS, power (26.07 mW) and IR
 passed both, and the project's own scripts passed on its database: the
 four-state simulation of the RTL and both netlists, the hold-buffer area,
 the chain check, the scan-shift simulation and the shift IR stand-in
-(0.163% on both supplies); the IR maps were written. ``make density`` on its
-GDS, the recipe's last step, was still running when these records were
-written, so the run's wall-clock time is not given.
+(0.163% on both supplies); the IR maps were written, and ``make density``
+passed on its hand-off GDS. ``make signoff`` took 5 h 28 min (19,678 s) and
+exited with status 2, from the failing ``ipp-func`` run.
 
 Sign-off of trial up-1
 ----------------------

@@ -247,8 +247,8 @@ its placement and floorplan checks, the scan chain check and `signoff run
 runs the timing ECO round and the hand-off views, and runs the whole
 sign-off with the project's own scripts on the ECO round's database. For
 release 1.0, `make signoff` from an empty build folder took 2 hours 23
-minutes at 8 threads, and for run flow-b352dcd, with two ECO rounds,
-4 h 36 min. `make tb TB_DEPTH=16` runs the top-level bench at a recycling
+minutes at 8 threads, for run flow-b352dcd, with two ECO rounds,
+4 h 36 min, and for run flow-a851793 5 h 28 min. `make tb TB_DEPTH=16` runs the top-level bench at a recycling
 depth of 16 instead of the default 64.
 
 ## Layout of the repository
