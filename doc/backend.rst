@@ -349,16 +349,17 @@ record "Rerouted nets and the ECO round"). Each step of the round is an
 OpenROAD session of its own:
 
 1. Prepare. The round renames the nets and buffers that the tree builder
-   named after the port bits ``scan_clk[1]`` and ``scan_clk[2]``
-   (``clknet_0_scan_clk[1]`` becomes ``clknet_0_scan_clk_1``), since the
-   netlist writer declared them as buses and the sign-off's parasitics and
-   power runs could not match them. It sets a 3.28 µm TopMetal1 grid for new
-   wires (the kit's 2.28 µm tracks let the router put a wire between two
-   others, which the kit's DRC flags as TM1.b), removes the fillers, and
-   puts a ``sg13g2_buf_8`` beside every signal driver whose output slews over
-   1.5 ns at slow on the flow's final SPEF. These are the drivers of nets
-   that global routing took round a full region; the cells have no stronger
-   size. The new nets are routed in this step.
+   named after a port bit of ``scan_clk[3:0]`` (``clknet_0_scan_clk[1]``
+   becomes ``clknet_0_scan_clk_1``; 18 nets and buffers of bits 0 to 2 in
+   run flow-a851793), since the netlist writer declared them as buses and
+   the sign-off's parasitics and power runs could not match them. It sets a
+   3.28 µm TopMetal1 grid for new wires (the kit's 2.28 µm tracks let the
+   router put a wire between two others, which the kit's DRC flags as TM1.b),
+   removes the fillers, and puts a ``sg13g2_buf_8`` beside every signal
+   driver whose output slews over 1.5 ns at slow on the flow's final SPEF.
+   These are the drivers of nets that global routing took round a full
+   region; the cells have no stronger size. The new nets are routed in this
+   step.
 2. The sign-off extracts the parasitics of that database.
 3. Repair, one session a mode (``func``, ``shift``, ``capture``), with the
    mode's own SDC and those parasitics at slow and fast: ``repair_design``
@@ -420,8 +421,9 @@ the chains are filled (56,132.5 to 107,092.5 ns of ``make scan-shift``).
 Known problems
 --------------
 
-The figures are those of trial eco-5, route-14's routed round with the
-electrical step (run record "The electrical step and release 1.0").
+Where a problem names no run, its figures are those of trial eco-5, route-14's
+routed round with the electrical step (run record "The electrical step and
+release 1.0").
 
 * The SRAM rows leave only the two columns, the spine and TopMetal1 for
   upright wires, and the 833 nets that cross rows M and L0 need more than
@@ -440,5 +442,19 @@ electrical step (run record "The electrical step and release 1.0").
 * The floorplan's global-route reserves (Metal3 0.5, Metal5 and TopMetal1
   0.15) left overflow in every trial, so global routing runs with route-10's
   (0.2, 0.0 and 0.0).
+* The base variant's database keeps the tree builder's bracketed names, and
+  the sign-off's parasitics check of it finds 12 nets with no or partial
+  parasitics in run flow-a851793 (the ports ``scan_clk[0]`` to
+  ``scan_clk[2]`` and tree nets named after them, STA-1648 and STA-1650 when
+  the SPEF is read), so a check run on the routed base, such as its port
+  skew, times those nets without their wires. The hand-off is the ECO
+  variant, whose prepare step renames them.
+* Up to run flow-8183869, the tree step's port-register pass
+  (``flow/cts_post.tcl``) took the registers in the order of their OpenSTA
+  handles, which are addresses, so two runs of one commit could connect them
+  to their new net in another order. Runs flow-a851793 and flow-8183869 built
+  the same base database but for the pin order of ``clknet_port_0``, and the
+  ECO's prepare step then inserted 95 and 93 antenna diodes, so their ECO
+  databases differ. The pass now takes them in the order of their names.
 * The SRAM clock advance after the tree is 1.222 to 1.386 ns at slow. Banks
   0 and 1, the copy list and way 2 get up to 0.08 ns less than 1.3 ns.

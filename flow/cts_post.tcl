@@ -600,9 +600,16 @@ proc port_register_pins {} {
       lappend insts [$pin instance]
     }
   }
+  # Sorted by instance name: the handles are addresses, and their order
+  # changed from run to run.
+  set by_name [dict create]
+  foreach inst $insts {
+    dict set by_name [get_full_name $inst] $inst
+  }
   set pins {}
-  foreach inst [lsort -unique $insts] {
-    set pin [get_pins -quiet "[get_full_name $inst]/CLK"]
+  foreach name [lsort [dict keys $by_name]] {
+    set inst [dict get $by_name $name]
+    set pin [get_pins -quiet "$name/CLK"]
     if { $pin ne "" && ![[[sta::sta_to_db_inst $inst] getMaster] isBlock] } {
       lappend pins $pin
     }

@@ -122,8 +122,8 @@ proc route_changed_nets { drc_report antenna_report } {
 # variant's 6_final.odb, so the start is written there too. The final steps
 # of the round replace it.
 if { $step eq "prepare" } {
-  # The tree builder names the nets and buffers of scan_clk[1] and scan_clk[2]
-  # after the port bit, and the netlist writer then declares them as buses, so
+  # The tree builder names nets and buffers of the scan_clk[3:0] trees after
+  # the port bit, and the netlist writer then declares them as buses, so
   # the sign-off's extraction, timing and power runs could not match them. They
   # are renamed with an underscore, and the port nets keep their names.
   set renamed 0

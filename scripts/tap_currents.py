@@ -27,8 +27,11 @@ def main():
     with open(taps_file, "rb") as handle:
         power = tomllib.load(handle)["power"]
 
-    # A tap's current is the sum leaving its TopMetal1 node, along the strap
-    # and down the vias below it.
+    # A tap is a TopMetal1 pad of 8 by 8 um on its strap, and the IR solver
+    # gives it a node at each edge that the strap crosses. A tap's current is
+    # the sum leaving those nodes, along the strap and down the vias below
+    # them; a segment between two nodes of the same pad carries none.
+    half = 4.0 + 0.01
     for net in ("VDD", "VSS"):
         edges = segments(f"{run}/ir/{net}.current.csv")
         top = [node for node in edges if node[0] == "TopMetal1"]
@@ -36,10 +39,10 @@ def main():
             sys.exit(f"{run}/ir/{net}.current.csv has no TopMetal1 segment")
         total = 0.0
         for _, x, y in power["sources"][net]:
-            node = min(top, key=lambda n: math.hypot(n[1] - x, n[2] - y))
-            if math.hypot(node[1] - x, node[2] - y) > 5.0:
-                sys.exit(f"{net} tap at ({x}, {y}) has no TopMetal1 node within 5 um")
-            current = sum(abs(i) for _, i in edges[node]) * 1e3
+            pad = {n for n in top if abs(n[1] - x) <= half and abs(n[2] - y) <= half}
+            if not pad:
+                sys.exit(f"{net} tap at ({x}, {y}) has no TopMetal1 node on its pad")
+            current = sum(abs(i) for node in pad for other, i in edges[node] if other not in pad) * 1e3
             total += current
             print(f"{net} {x:9.2f} {y:9.2f} {current:6.2f} mA")
         print(f"{net} total {total:.2f} mA")
