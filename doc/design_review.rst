@@ -370,8 +370,11 @@ Found in verification
        cumulative ratios. On the GDS of trial eco-5, which differs from
        release 1.0's only in its timestamps, it fails with 34 markers on the
        four nets (Ant.b on Metal3 4, Metal4 6, Metal5 8, TopMetal1 8,
-       TopMetal2 8; ratios 200.9, 207.8 and 208.9) in 6 minutes. It is not
-       part of ``make signoff``.
+       TopMetal2 8; ratios 200.9, 207.8 and 208.9) in 6 minutes. On the
+       hand-off GDS of trial up-1 (the current RTL) it fails with 44
+       markers (Ant.b on Metal3 4, Metal4 4, Metal5 12, TopMetal1 12,
+       TopMetal2 12; six ratios from 200.3 to 238.2). It is not part of
+       ``make signoff``.
 
 Runs without the fixes
 ----------------------

@@ -250,6 +250,51 @@ Every figure is within 0.03 ns of route-14's. The test-mode Liberty files,
 the SDC and the SPEF were not read in this top, and the figures were not
 repeated on the views of the release run itself.
 
+Views of trial up-1
+~~~~~~~~~~~~~~~~~~~
+
+``make try-views NUM_CORES=4`` ran on a clean clone of commit 8183869,
+whose committed views are trial up-1's. Both corners routed clean and timed
+every port path::
+
+   try_views slow: every port path timed, route clean
+   try_views fast: every port path timed, route clean
+
+.. list-table:: Slack of the top paths (ns), views of trial up-1
+   :header-rows: 1
+
+   * - Path
+     - Setup, slow
+     - Hold, slow
+     - Setup, fast
+     - Hold, fast
+   * - top register to ``fab_grant``
+     - 7.995
+     - 2.550
+     - 8.261
+     - 0.953
+   * - top register to ``lane_data[0]``
+     - 11.318
+     - 1.498
+     - 12.021
+     - 0.571
+   * - ``fab_req`` to top register
+     - 8.025
+     - 2.668
+     - 8.255
+     - 1.040
+   * - ``fab_slice[0]`` to top register
+     - 8.552
+     - 2.172
+     - 8.442
+     - 0.863
+
+The hold slack at ``fab_grant`` is smaller than on release 1.0's views
+(2.550 against 3.406 ns at slow, 0.953 against 1.578 ns at fast), and the
+cause in the models was not looked into. The smallest figure is the fast
+hold of the lane input, 0.571 ns. The test-mode Liberty files, the SDC and
+the SPEF were not read in this top.
+
 Bad inputs
 ----------
 
