@@ -10,7 +10,7 @@ route-13", "Weak drivers, the ECO script and route-14", "The electrical
 step and release 1.0", "Candidates at 56%", "Rerouted nets and the ECO
 round", "Stalled cells, multicast counts and run flow-b352dcd" and "Port
 registers, gated roots and run flow-dabb245" and "Run flow-a851793 and the
-upsize step" for the flow,
+upsize step" (with run flow-8183869) for the flow,
 and "Function checks" for the sign-off's function checks.
 
 Up to place-5, timing is at the slow corner with 5% OCV and the flow's SDC,
@@ -551,6 +551,14 @@ Area is the standard-cell area without the SRAMs.
      - +0.051
      - 0
      - 0 (router)
+     -
+   * - flow-8183869
+     - ECO upsize step (``make signoff`` of 8183869 on a clean clone, 8 threads; the machine stopped during the hand-off views, and the build was lost)
+     - -0.197 (``func``, before the upsize step); +0.129 (``func``, the step's own timing after it); +0.285 (``shift`` and ``capture``)
+     -
+     - +0.050
+     - 0
+     - 0 (ECO metal DRC)
      -
 
 From cts-1 on, timing is per mode from the mode's own SDC with propagated

@@ -222,3 +222,23 @@ check-scan`` and ``make scan-shift`` passed (eight chains of 637 to 639 flops,
 seven lockup latches), and ``make density`` passed on the trial's hand-off
 GDS. The four-state simulations, ``make shift-ir``, the IR maps,
 ``make antenna-strict`` and ``make try-views`` were not run on the trial.
+
+Run flow-8183869
+----------------
+
+``make signoff NUM_CORES=8`` of 8183869, the first with the upsize step in
+the flow, ran on a clean clone from 08:02. Its routed base was run
+flow-a851793's but for the order of the pins of ``clknet_port_0`` in the
+DEF: the tree step's port-register pass took its registers in the order of
+their OpenSTA handles, which are addresses. The ECO's prepare step then
+inserted 93 antenna diodes where run flow-a851793's had inserted 95, and the
+two rounds came out otherwise. Before the upsize step the worst setup slack
+in ``func`` was -0.197 ns (run flow-a851793: -0.064 ns); the step swapped
+``_24457_`` and ``_24477_``, which took the path at
+``u_multicast.cl_addr_q[8]`` to +0.393 ns, and its timing read worst setup
++0.129 ns in ``func`` and +0.285 ns in ``shift`` and ``capture``, and hold
++0.050 ns. The ECO's metal DRC found no marker. The run was stopped while it
+wrote the hand-off views, when its machine stopped, and its build folder and
+log were lost; these figures are those that its log showed before. A run of
+the present flow does not repeat them, since from b73e52b the port-register
+pass takes the registers in the order of their names.
