@@ -368,7 +368,12 @@ OpenROAD session of its own:
    size. SRAM input nets are held, since their hold is met by the clock
    advance. The session sets the placement parasitics source after reading
    the SPEF, so each net that the resizer makes or changes carries a
-   Steiner-tree estimate instead of counting as an ideal wire.
+   Steiner-tree estimate instead of counting as an ideal wire. The resizer
+   still builds the buffer tree of a routed net from its global route, and
+   where it cannot walk that route it stops the session (RSZ-0074): in run
+   flow-b73e52b the second round's ``func`` repair stopped so on the net of
+   a ``nand2b_1`` on the worst path. Setup repair then runs again without
+   buffering on the design as the stopped run left it.
 4. Check: each mode is timed again once all are repaired.
 5. Route: the nets whose pins changed or moved are routed again with antenna
    repair; any violation that the router leaves stops the round. The rows

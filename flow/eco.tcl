@@ -606,7 +606,21 @@ if { $mode eq "func" } {
   }
 }
 set_dont_touch $registers
-repair_timing_helper -setup
+# The resizer builds a net's buffer tree from its global route, and for a net
+# whose route it cannot walk it stops the session (RSZ-0074). In run
+# flow-b73e52b the second round's func repair stopped so on _00331_, the net of
+# the nand2b_1 _24477_ on the worst path, whose route from the first round's
+# electrical fix runs from Metal1 up to TopMetal1 and back and, as
+# grt::write_segments lists it, reaches all three loads. The repair then runs
+# again without buffering, on the design as the stopped run left it; a repair
+# that never meets the error is unchanged.
+if { [catch { repair_timing_helper -setup } message] } {
+  if { ![string match "*RSZ-0074*" $message] } {
+    error $message $::errorInfo
+  }
+  utl::warn FLW 978 "Setup repair stopped on a global route that the resizer could not walk (RSZ-0074); it runs again without buffering"
+  repair_timing_helper -setup -skip_buffering
+}
 unset_dont_touch $registers
 unset_dont_use $weak_buffers
 repair_timing_helper -hold
