@@ -92,7 +92,7 @@ bands (west to east in even bands, east to west in odd ones). Each domain's run
 is split in half between the group's two chains, and a chain changes domain at
 most twice. A domain of fewer than eight flops stays whole in one chain, to
 keep synchronizer stages off the segment ends, so the two chains of a group
-can differ by a few flops (three in group 0 of release 1.0).
+can differ by a few flops (two in group 0 of trial up-1).
 
 The order matters in ``func``, because the kit's scan flops check SCD whatever
 SCE holds, so the chain hops are timed there too. A hop from ``line_clk`` to
@@ -263,23 +263,21 @@ its escapes (``u_way1.rdata_q\[22\]$_DFF_P_``).
    * - ``cell``
      - chain, position from scan-in, ``flop`` or ``latch``, instance, clock domain
 
-For example, ``cell 2 216 latch u_scan_lockup_2_0 line_clk`` says that the
-217th cell of chain 2 is a lockup latch clocked with ``line_clk``'s tree. A
+For example, ``cell 2 215 latch u_scan_lockup_2_0 line_clk`` says that the
+216th cell of chain 2 is a lockup latch clocked with ``line_clk``'s tree. A
 chain's length counts its flops only, since a lockup latch adds no shift cycle.
 
-The chains of release 1.0, the block after its timing ECO round with the
-electrical step as one ``make signoff`` builds it from a clean checkout of
-commit 48341cd, are listed below. They were read from the description of the
-same database built first as trial eco-5. The ECO round changes no chain, and
-the description is identical to route-14's (with the flop count corrected as
-described under Results). Positions
-count every cell from ``scan_in``, latches included, starting at 0. Each
-lockup latch is clocked by the tree of the domain before it. For example, chain 2 starts with
-216 ``line_clk`` flops (cells 0 to 215), passes the latch at cell 216 into 370
-``core_clk`` flops, and passes the latch at cell 587 into 51 ``aclk`` flops,
-which end at ``scan_out[2]``.
+The chains of trial up-1, the current RTL's block after its timing ECO round
+and upsize step (run record "Run flow-a851793 and the upsize step"), are
+listed below, read from the description among its views.
+The ECO round changes no chain. Positions count every cell from ``scan_in``,
+latches included, starting at 0. Each lockup latch is clocked by the tree of
+the domain before it. For example, chain 2 starts with 215 ``line_clk`` flops
+(cells 0 to 214), passes the latch at cell 215 into 378 ``core_clk`` flops,
+and passes the latch at cell 594 into 45 ``aclk`` flops, which end at
+``scan_out[2]``.
 
-.. list-table:: Chains of release 1.0
+.. list-table:: Chains of trial up-1
    :header-rows: 1
 
    * - Chain
@@ -297,33 +295,33 @@ which end at ``scan_out[2]``.
    * - 1
      - 0, ``scan_clk[0]``
      - ``scan_in[1]``, ``scan_out[1]``
-     - 636
-     - ``line_clk`` 636
+     - 637
+     - ``line_clk`` 637
      - none
    * - 2
      - 1, ``scan_clk[1]``
      - ``scan_in[2]``, ``scan_out[2]``
-     - 637
-     - ``line_clk`` 216, ``core_clk`` 370, ``aclk`` 51
-     - 216 (``line_clk``), 587 (``core_clk``)
+     - 638
+     - ``line_clk`` 215, ``core_clk`` 378, ``aclk`` 45
+     - 215 (``line_clk``), 594 (``core_clk``)
    * - 3
      - 1, ``scan_clk[1]``
      - ``scan_in[3]``, ``scan_out[3]``
      - 638
-     - ``line_clk`` 216, ``core_clk`` 371, ``aclk`` 51
-     - 216 (``line_clk``), 588 (``core_clk``)
+     - ``line_clk`` 216, ``core_clk`` 378, ``aclk`` 44
+     - 216 (``line_clk``), 595 (``core_clk``)
    * - 4
      - 2, ``scan_clk[2]``
      - ``scan_in[4]``, ``scan_out[4]``
-     - 637
-     - ``core_clk`` 637
-     - none
+     - 638
+     - ``core_clk`` 631, ``aclk`` 7
+     - 631 (``core_clk``)
    * - 5
      - 2, ``scan_clk[2]``
      - ``scan_in[5]``, ``scan_out[5]``
      - 638
-     - ``core_clk`` 638
-     - none
+     - ``core_clk`` 632, ``aclk`` 6
+     - 632 (``core_clk``)
    * - 6
      - 3, ``scan_clk[3]``
      - ``scan_in[6]``, ``scan_out[6]``
@@ -333,12 +331,12 @@ which end at ``scan_out[2]``.
    * - 7
      - 3, ``scan_clk[3]``
      - ``scan_in[7]``, ``scan_out[7]``
-     - 637
-     - ``core_clk`` 637
+     - 638
+     - ``core_clk`` 638
      - none
 
-The groups hold 1,275, 1,275, 1,275 and 1,274 flops, in strips from x = 10.08,
-130.26, 739.41 and 1,597.50 µm to 130.26, 739.41, 1,597.50 and 2,005.92 µm.
+The groups hold 1,276, 1,276, 1,276 and 1,275 flops, in strips from x = 10.08,
+143.37, 721.47 and 1,557.89 µm to 143.37, 721.47, 1,557.89 and 2,005.92 µm.
 Group 0 is narrow because the west column is dense. The idle registers of the
 ten SRAM wrappers stay off the chains (``hold`` records, five in group 1 and
 five in group 2). The SRAM clock pins of M, L0, L1, C0 and C1 are on group 1,
@@ -368,26 +366,21 @@ the routed database). It fails when any of these does not hold:
 
 A chain may end in ``line_clk``. Group 0 lies in the west column, which is
 fenced for global placement and holds almost only ``line_clk`` flops. In
-release 1.0 chain 1 ends there, and chain 0 ends on three ``core_clk`` flops
-behind a lockup latch.
+trial up-1 chain 1 ends there, and chain 0 ends on three ``core_clk``
+flops behind a lockup latch.
 
 Results
 -------
 
-Release 1.0 has 5,099 scan flops and ten idle registers, one per SRAM (the
-``idle_q`` of each wrapper), kept off the chains. In route-14's ``make
-signoff``, ``make check-scan`` failed on one check, because the description
-gave a wrong total of scan flops (the ``flops`` record). The fault was in the
-stitching step and is fixed in commit 6d78acc, and the chains were not
-affected. The description of release 1.0 gives 5,099, and all seven checks
-pass on the final database of trial eco-5 (``SCAN_DB`` set to its
-``6_final.odb``) with that description unchanged::
+Trial up-1 has 5,103 scan flops and ten idle registers, one per SRAM
+(the ``idle_q`` of each wrapper), kept off the chains. ``make check-scan`` on
+the trial's final database with its description passes all seven checks::
 
-   chain lengths: 639 636 637 638 637 638 637 637
-   lockup latches: 5
+   chain lengths: 639 637 638 638 638 638 637 638
+   lockup latches: 7
    7 passed, 0 failed
 
-.. list-table:: Shift groups of release 1.0
+.. list-table:: Shift groups of trial up-1
    :header-rows: 1
 
    * - Group
@@ -396,37 +389,35 @@ pass on the final database of trial eco-5 (``SCAN_DB`` set to its
      - Test clock muxes
      - Chains (flops, lockup latches)
    * - 0
-     - 10.1 to 130.3
-     - 1,275
+     - 10.1 to 143.4
+     - 1,276
      - ``line_clk``, ``core_clk``
-     - 0 (639, 1), 1 (636, 0)
+     - 0 (639, 1), 1 (637, 0)
    * - 1
-     - 130.3 to 739.4
-     - 1,275
+     - 143.4 to 721.5
+     - 1,276
      - ``line_clk``, ``core_clk``, ``aclk``
-     - 2 (637, 2), 3 (638, 2)
+     - 2 (638, 2), 3 (638, 2)
    * - 2
-     - 739.4 to 1,597.5
+     - 721.5 to 1,557.9
+     - 1,276
+     - ``core_clk``, ``aclk``
+     - 4 (638, 1), 5 (638, 1)
+   * - 3
+     - 1,557.9 to 2,005.9
      - 1,275
      - ``core_clk``
-     - 4 (637, 0), 5 (638, 0)
-   * - 3
-     - 1,597.5 to 2,005.9
-     - 1,274
-     - ``core_clk``
-     - 6 (637, 0), 7 (637, 0)
+     - 6 (637, 0), 7 (638, 0)
 
-The chains are 636 to 639 flops long, a spread of 0.47%, with five lockup
-latches and seven test clock muxes. Two cuts fell inside gated banks, so two
-clock gates were cloned: the gate of ingress FIFO entry 31 for 13 registers of
-group 0, and the head register gate of queue manager list 3 for 3 registers of
-group 3.
+The chains are 637 to 639 flops long, a spread of 0.31%, with seven lockup
+latches and eight test clock muxes. Two cuts fell inside gated banks, so two
+clock gates were cloned: the read gate of lookup way 1 for 32 registers of
+group 2, and the read gate of cell store bank 3 for 23 registers of group 3.
 
-In the sign-off of release 1.0, setup in ``shift`` and ``capture`` is met at
-slow (+0.239 ns), and so are the test-mode port budgets. Hold is met in both
-test modes at every corner (worst +0.034 ns, at typical). In ``func`` every
-chain hop is met as well, since the worst ``func`` setup slack is +0.087 ns at
-slow.
+In the sign-off of trial up-1, setup in ``shift`` and ``capture`` is met
+at slow (+0.272 ns), and so are the test-mode port budgets. Hold is met in both
+test modes at every corner (worst +0.053 ns, at fast). In ``func`` every chain
+hop is met as well, since the worst ``func`` setup slack is +0.213 ns at slow.
 
 Shift simulation
 ----------------
@@ -444,9 +435,8 @@ measured up to 17 cycles short behind the clock tree. This is a zero-delay
 check of connection and order, and leaves hold and lockup timing to static
 timing.
 
-On the final database of trial eco-5, which is release 1.0's (``base_eco``,
-5,099 scan flops), ``make scan-shift`` passes with the description as written,
-and every chain shifted its described length (639, 636, 637, 638, 637, 638,
-637 and 637 flops, a spread of 0.47%). The buffer behind
-``u_scan_lockup_2_1`` adds no shift cycle. The sign-off's own gate-level run
+On the final database of trial up-1 (``base_eco``, 5,103 scan flops),
+``make scan-shift`` passes with the description as written, and every chain
+shifted its described length (639, 637, 638, 638, 638, 638, 637 and 638
+flops, a spread of 0.31%). The sign-off's own gate-level run
 of ``test=shift`` on the final netlist passes from all four start states.
