@@ -893,8 +893,12 @@ run after it.
        the footprint rule kept every repair from upsizing; the upsize step
        of 59617c2, run on that database as trial up-1, gave +0.213 ns, and
        the sign-off on up-1 read SIGNOFF OPEN for ``ipp-func``, with the
-       outline goal alone open. No ``make signoff`` of 59617c2
-       has been run, so the finding stays open.
+       outline goal alone open. Run flow-8183869, ``make signoff`` of
+       8183869, stopped in its hand-off views when its machine stopped, and
+       run flow-b73e52b stopped in the ECO's second round, where the resizer
+       could not walk one net's global route (RSZ-0074); from c74211b that
+       repair runs again without buffering. No ``make signoff`` with the
+       upsize step has reached a verdict, so the finding stays open.
      - Run record "Rerouted nets and the ECO round" (net-by-net comparison
        of the prepare step's database, the prepare step's global route with
        and without ``-allow_congestion``, the ``func`` repair with and

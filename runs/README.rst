@@ -10,7 +10,7 @@ route-13", "Weak drivers, the ECO script and route-14", "The electrical
 step and release 1.0", "Candidates at 56%", "Rerouted nets and the ECO
 round", "Stalled cells, multicast counts and run flow-b352dcd" and "Port
 registers, gated roots and run flow-dabb245" and "Run flow-a851793 and the
-upsize step" (with run flow-8183869) for the flow,
+upsize step" (with runs flow-8183869 and flow-b73e52b) for the flow,
 and "Function checks" for the sign-off's function checks.
 
 Up to place-5, timing is at the slow corner with 5% OCV and the flow's SDC,
@@ -559,6 +559,14 @@ Area is the standard-cell area without the SRAMs.
      - +0.050
      - 0
      - 0 (ECO metal DRC)
+     -
+   * - flow-b73e52b
+     - ECO second round (``make signoff`` of b73e52b on a clean clone, 8 threads; stopped by RSZ-0074 in the second round's ``func`` repair)
+     - -0.372 (``func``, first round's check); -0.321 (``func``, second round's start)
+     -
+     - +0.047 (``func``, second round's start)
+     - 0
+     - 0 (router, base)
      -
 
 From cts-1 on, timing is per mode from the mode's own SDC with propagated

@@ -242,3 +242,49 @@ wrote the hand-off views, when its machine stopped, and its build folder and
 log were lost; these figures are those that its log showed before. A run of
 the present flow does not repeat them, since from b73e52b the port-register
 pass takes the registers in the order of their names.
+
+Run flow-b73e52b
+----------------
+
+``make signoff NUM_CORES=8`` of b73e52b, whose port-register pass takes the
+registers in the order of their names, ran on a clean clone from 14:34 with an
+empty build folder under ``/var/cache``. The tree step's report gives run
+flow-a851793's figures (worst ``core_clk`` port register 0.535 ns from the
+mean before the pass, 0.211 ns after, one leaf moved), and the scan
+description is that of trial up-1 (5,103 scan flops, chains of 637 to 639
+flops, seven lockup latches). The base flow was routed at 15:54 with no
+violation. The ECO's prepare step renamed 18 scan clock tree nets and
+buffers, buffered 153 weak drivers and inserted 71 and 6 antenna diodes (run
+flow-a851793: 92 and 3), so this run's ECO database differs from the earlier
+runs' from here on. The first round's check read setup -0.372 ns in ``func``
+at slow before routing, and its electrical fix buffered 51 SRAM input groups
+and 20 drivers.
+
+The second round's ``func`` repair read -0.321 ns at
+``u_multicast.cl_addr_q[8]`` on the sign-off's extraction of the first
+round's result, and setup repair stopped in its first move at 17:22:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_24477_/Y' and net '_00331_' at grid (1119600, 234000): found route to 1 pins, expected 3
+   Error: eco.tcl, 609 RSZ-0074
+
+``_24477_`` is the ``nand2b_1`` at the end of the path that the upsize step
+was made for. Its net ``_00331_`` has four pins: the driver, ``rebuffer17250``
+in the same global-route cell (a buffer of the first round's repair), the
+register's D pin and the diode ``ANTENNA_399`` 400 µm away. Its route, as
+``grt::write_segments`` lists it after ``global_route -start_incremental`` on
+the same database, climbs from Metal1 to Metal5, runs on TopMetal1 from
+y = 234 to 75.6 µm and comes down to both far pins. The route reaches every
+pin, and the resizer's walk of it still found only the buffer beside the
+driver; the cause inside the resizer was not found. The run ended there with status 2
+after 2 h 49 min. Setting the placement parasitics source again after
+``global_route -start_incremental`` did not change the resizer's choice (a
+session of our own on the same database stopped in the same way).
+
+From c74211b, setup repair that stops on RSZ-0074 runs again without
+buffering (``-skip_buffering``) on the design as the stopped run left it. A
+repair that never meets the error runs as before, so the first round and
+every earlier step of a run are unchanged. In a session of our own on the
+run's database, the second round's ``func`` repair then read +0.278 ns on
+its own estimate.
