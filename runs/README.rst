@@ -568,6 +568,14 @@ Area is the standard-cell area without the SRAMs.
      - 0
      - 0 (router, base)
      -
+   * - rc-1
+     - sign-off checks (the rest of flow-b73e52b's ECO by hand with ``flow/eco.tcl`` of c74211b, 8 threads)
+     - +0.145 (``func``); +0.289 (``shift`` and ``capture``)
+     - 0.00
+     - +0.048
+     - 0
+     - 0 (router, ECO metal DRC)
+     -
 
 From cts-1 on, timing is per mode from the mode's own SDC with propagated
 clocks and placement parasitics, setup at slow and hold at fast, and the area

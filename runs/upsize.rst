@@ -288,3 +288,50 @@ repair that never meets the error runs as before, so the first round and
 every earlier step of a run are unchanged. In a session of our own on the
 run's database, the second round's ``func`` repair then read +0.278 ns on
 its own estimate.
+
+Trial rc-1
+----------
+
+Trial rc-1 ran the rest of ``make signoff``'s ECO recipe (``mk/flow.mk``)
+by hand on run flow-b73e52b's build, from the second round's ``func``
+repair on, with ``flow/eco.tcl`` of c74211b at 8 threads, from 18:02 to
+19:10: the three repairs and checks of the second round, its routing, the
+sign-off's extraction, its electrical fix, the extraction again, the upsize
+step, ORFS's final report and GDS steps and the kit's metal DRC. Since the
+first round met no RSZ-0074, its result is what ``make signoff`` of c74211b
+builds up to that point, if the base flow repeats run flow-b73e52b's.
+
+The second round's ``func`` repair stopped on RSZ-0074 as in the run, ran
+again without buffering, and took the worst setup slack from -0.321 to
++0.278 ns on its own estimate, with 6 resizes, 7 pin swaps and 3 hold
+buffers. The check before routing read +0.126 ns in ``func`` and +0.289 ns in
+``shift`` and ``capture``. Routing ended with no violation, the electrical
+fix buffered one driver, and on the sign-off's extraction of that result the
+upsize step found no ``nand2b_1`` on a failing path (worst setup +0.145 ns in
+``func``, +0.289 ns in ``shift`` and ``capture``). The kit's metal DRC found
+no marker.
+
+``signoff run --only parasitics,slack,clocks,electrical,routing,antenna -D
+flow=base_eco`` on the trial (own ``--out``, 8 threads) passed all six
+groups:
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed, 52 s
+   PASS  parasitics   3 of 3 items passed, 191 s
+   PASS  electrical   28 of 28 items passed, 191 s
+   PASS  slack        57 of 57 items passed, 192 s
+   PASS  routing      6 of 6 items passed, 246 s
+   PASS  clocks       39 of 39 items passed, 310 s
+   figures: wire_length_um=2.8004e+06 period_ns=8.5734 setup_slack_ns=0.14484 hold_slack_ns=0.048082
+
+Setup at slow is +0.145 ns in ``func`` (``u_multicast.read_ptr_q[0]`` to
+``u_multicast.cl_addr_q[5]``), +2.109 ns at typical and +2.707 ns at fast,
+and +0.289 ns in ``shift`` and ``capture``; hold is +0.048 ns at fast, at an
+SRAM data input. The worst slew is 0.559 ns against 0.595 at an SRAM input
+and the worst load 58.9 fF against 64 at an SRAM output, at slow; the
+clock-pin slew is 55 ps at typical; port skew in ``func`` is 0.419 ns
+(``core_clk``) and 0.420 ns in the test modes (``scan_clk[1]``). The other
+sign-off groups (DRC, LVS, power, IR, function and the rest) and the
+project's scripts were not run on the trial, and its views were not
+committed, so the committed views stay trial up-1's.

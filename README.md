@@ -45,8 +45,10 @@ for `ipp-func` with 25 checks passing: setup in `func` (-0.064 ns at one endpoin
 `record` (against release 1.0's views and record) and the outline goal are
 open, and `clocks` and `electrical` fail only on pending rows under which
 nothing failed any more, since port skew and the clock-gate load passed.
-`make signoff` of the current commit, which runs the upsize step itself, has
-not been run.
+No `make signoff` with the upsize step in the flow has reached a verdict
+yet: runs flow-8183869 and flow-b73e52b stopped before the sign-off (see
+"Since release 1.0"), and `make signoff` of the current commit has not been
+run.
 
 | Target | Specification | Release 1.0 | Commit, run | up-1 (59617c2 on run flow-a851793, RTL aa42940) |
 |---|---|---|---|---|
@@ -219,6 +221,26 @@ now ends with an upsize step for such cells (59617c2, back-end document,
 "Timing ECO", step 8), and trial up-1 ran it on the run's ECO database: two
 cells upsized, three nets routed again with no violation, and setup +0.213
 ns in `func` (run record "Run flow-a851793 and the upsize step").
+
+Two `make signoff` runs with the upsize step in the flow stopped before the
+sign-off (same run record). Run flow-8183869, `make signoff` of 8183869,
+stopped while it wrote the hand-off views, when its machine stopped, and its
+build was lost; its upsize step had read setup +0.129 ns in `func`. Its base
+differed from run flow-a851793's in the order of one clock net's pins,
+because the tree step's port-register pass took the registers in the order
+of their OpenSTA handles, which are addresses; from b73e52b it takes them
+in the order of their names. Run flow-b73e52b, `make signoff` of b73e52b,
+routed its base with no violation and stopped in the ECO's second round,
+where the resizer could not walk the global route of a net on the worst
+path (RSZ-0074). From c74211b the setup repair then runs again without
+buffering. Trial rc-1 ran the rest of the ECO recipe by hand with that
+change on the run's database: the second round routed with no violation,
+the upsize step found nothing to upsize, the kit's metal DRC found no
+marker, and the sign-off's parasitics, slack, clocks, electrical, routing
+and antenna groups passed, with setup +0.145 ns in `func` and +0.289 ns in
+`shift` and `capture` at slow and hold +0.048 ns. The rest of the sign-off
+was not run on the trial, and the committed views stay trial up-1's, so the
+last column of the targets table is still up-1's.
 
 The earlier runs of this flow led to the ECO's present form. A `make
 signoff` of 29be75d (run flow-29be75d) ran one ECO round and ended with
