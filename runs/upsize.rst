@@ -335,3 +335,15 @@ clock-pin slew is 55 ps at typical; port skew in ``func`` is 0.419 ns
 sign-off groups (DRC, LVS, power, IR, function and the rest) and the
 project's scripts were not run on the trial, and its views were not
 committed, so the committed views stay trial up-1's.
+
+``make views`` on the trial (6 threads, 20 minutes) wrote a LEF identical to
+the committed one. ``signoff run --only rebuilt`` on the trial's views (own
+``--out``) fails on the Liberty files: 301 entries of the slow and 274 of
+the fast file differ from the committed ones, trial up-1's (for example the
+``aclk`` pin capacitance, 0.0846 pF in the trial's slow file against
+0.0894), while the LEF and the supply taps are equal. A ``make signoff`` of
+the current commit that repeats the trial will therefore fail ``rebuilt``
+and ``record`` until its views and figures are committed. The kit's antenna
+deck made stricter (``scripts/antenna_strict.sh``, design review V3) on the
+trial's hand-off GDS fails as on trial up-1's, with 44 markers at the same
+six ratios of 200.3 to 238.2.
