@@ -373,8 +373,9 @@ Found in verification
        TopMetal2 8; ratios 200.9, 207.8 and 208.9) in 6 minutes. On the
        hand-off GDS of trial up-1 (the current RTL) it fails with 44
        markers (Ant.b on Metal3 4, Metal4 4, Metal5 12, TopMetal1 12,
-       TopMetal2 12; six ratios from 200.3 to 238.2). It is not part of
-       ``make signoff``.
+       TopMetal2 12; six ratios from 200.3 to 238.2), and on that of trial
+       rc-1, whose database run flow-834587d-k rebuilt, with the same 44
+       markers and ratios. It is not part of ``make signoff``.
 
 Runs without the fixes
 ----------------------

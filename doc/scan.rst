@@ -92,7 +92,7 @@ bands (west to east in even bands, east to west in odd ones). Each domain's run
 is split in half between the group's two chains, and a chain changes domain at
 most twice. A domain of fewer than eight flops stays whole in one chain, to
 keep synchronizer stages off the segment ends, so the two chains of a group
-can differ by a few flops (two in group 0 of trial up-1).
+can differ by a few flops (two in group 0 of run flow-834587d-k).
 
 The order matters in ``func``, because the kit's scan flops check SCD whatever
 SCE holds, so the chain hops are timed there too. A hop from ``line_clk`` to
@@ -267,9 +267,10 @@ For example, ``cell 2 215 latch u_scan_lockup_2_0 line_clk`` says that the
 216th cell of chain 2 is a lockup latch clocked with ``line_clk``'s tree. A
 chain's length counts its flops only, since a lockup latch adds no shift cycle.
 
-The chains of trial up-1, the current RTL's block after its timing ECO round
-and upsize step (run record "Run flow-a851793 and the upsize step"), are
-listed below, read from the description among its views.
+The chains of run flow-834587d-k, the current RTL's block after its timing
+ECO (run record "Run flow-a851793 and the upsize step", section "Runs
+flow-834587d-k and flow-834587d"), are listed below, read from the
+description among its views.
 The ECO round changes no chain. Positions count every cell from ``scan_in``,
 latches included, starting at 0. Each lockup latch is clocked by the tree of
 the domain before it. For example, chain 2 starts with 215 ``line_clk`` flops
@@ -277,7 +278,7 @@ the domain before it. For example, chain 2 starts with 215 ``line_clk`` flops
 and passes the latch at cell 594 into 45 ``aclk`` flops, which end at
 ``scan_out[2]``.
 
-.. list-table:: Chains of trial up-1
+.. list-table:: Chains of run flow-834587d-k
    :header-rows: 1
 
    * - Chain
@@ -366,21 +367,21 @@ the routed database). It fails when any of these does not hold:
 
 A chain may end in ``line_clk``. Group 0 lies in the west column, which is
 fenced for global placement and holds almost only ``line_clk`` flops. In
-trial up-1 chain 1 ends there, and chain 0 ends on three ``core_clk``
+run flow-834587d-k chain 1 ends there, and chain 0 ends on three ``core_clk``
 flops behind a lockup latch.
 
 Results
 -------
 
-Trial up-1 has 5,103 scan flops and ten idle registers, one per SRAM
+Run flow-834587d-k has 5,103 scan flops and ten idle registers, one per SRAM
 (the ``idle_q`` of each wrapper), kept off the chains. ``make check-scan`` on
-the trial's final database with its description passes all seven checks::
+the run's final database with its description passes all seven checks::
 
    chain lengths: 639 637 638 638 638 638 637 638
    lockup latches: 7
    7 passed, 0 failed
 
-.. list-table:: Shift groups of trial up-1
+.. list-table:: Shift groups of run flow-834587d-k
    :header-rows: 1
 
    * - Group
@@ -414,10 +415,11 @@ latches and eight test clock muxes. Two cuts fell inside gated banks, so two
 clock gates were cloned: the read gate of lookup way 1 for 32 registers of
 group 2, and the read gate of cell store bank 3 for 23 registers of group 3.
 
-In the sign-off of trial up-1, setup in ``shift`` and ``capture`` is met
-at slow (+0.272 ns), and so are the test-mode port budgets. Hold is met in both
-test modes at every corner (worst +0.053 ns, at fast). In ``func`` every chain
-hop is met as well, since the worst ``func`` setup slack is +0.213 ns at slow.
+In the sign-off of run flow-834587d-k, setup in ``shift`` and ``capture`` is
+met at slow (+0.289 ns), and so are the test-mode port budgets. Hold is met in
+both test modes at every corner (worst +0.051 ns, at fast). In ``func`` every
+chain hop is met as well, since the worst ``func`` setup slack is +0.145 ns at
+slow.
 
 Shift simulation
 ----------------
@@ -435,7 +437,7 @@ measured up to 17 cycles short behind the clock tree. This is a zero-delay
 check of connection and order, and leaves hold and lockup timing to static
 timing.
 
-On the final database of trial up-1 (``base_eco``, 5,103 scan flops),
+On the final database of run flow-834587d-k (``base_eco``, 5,103 scan flops),
 ``make scan-shift`` passes with the description as written, and every chain
 shifted its described length (639, 637, 638, 638, 638, 638, 637 and 638
 flops, a spread of 0.31%). The sign-off's own gate-level run

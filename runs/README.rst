@@ -10,7 +10,8 @@ route-13", "Weak drivers, the ECO script and route-14", "The electrical
 step and release 1.0", "Candidates at 56%", "Rerouted nets and the ECO
 round", "Stalled cells, multicast counts and run flow-b352dcd" and "Port
 registers, gated roots and run flow-dabb245" and "Run flow-a851793 and the
-upsize step" (with runs flow-8183869 and flow-b73e52b) for the flow,
+upsize step" (with runs flow-8183869, flow-b73e52b, flow-834587d-k and
+flow-834587d) for the flow,
 and "Function checks" for the sign-off's function checks.
 
 Up to place-5, timing is at the slow corner with 5% OCV and the flow's SDC,
@@ -573,6 +574,22 @@ Area is the standard-cell area without the SRAMs.
      - +0.145 (``func``); +0.289 (``shift`` and ``capture``)
      - 0.00
      - +0.048
+     - 0
+     - 0 (router, ECO metal DRC)
+     -
+   * - flow-834587d-k
+     - sign-off (``make signoff`` of 834587d on a clean clone over a copy of flow-b73e52b's base, 8 threads, stopped after the views; ``--record`` runs of both variants on its build at 6fc3c09)
+     - +0.145 (``func``); +0.289 (``shift`` and ``capture``)
+     - 0.00
+     - +0.048
+     - 0
+     - 0 (router, ECO metal DRC, sign-off DRC)
+     - 609,969
+   * - flow-834587d
+     - ECO (``make signoff`` of 834587d on a clean clone with an empty build folder, 8 threads at nice 10, stopped after the views; base and ECO DEF equal to flow-b73e52b's and flow-834587d-k's)
+     -
+     -
+     -
      - 0
      - 0 (router, ECO metal DRC)
      -

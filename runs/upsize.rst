@@ -8,7 +8,9 @@ round its routed base passed port skew at every corner; after the round one
 setup path missed at slow in ``func`` by 0.064 ns, through a
 ``sg13g2_nand2b_1`` that no repair of the flow may upsize. The ECO now ends
 with an upsize step for such cells (59617c2), and trial up-1 ran that step
-on this run's ECO database.
+on this run's ECO database. Runs flow-834587d-k and flow-834587d, the last
+sections, built the current hand-off with that step and the repair fallback
+of c74211b in the flow.
 
 Run flow-a851793
 ----------------
@@ -347,3 +349,93 @@ and ``record`` until its views and figures are committed. The kit's antenna
 deck made stricter (``scripts/antenna_strict.sh``, design review V3) on the
 trial's hand-off GDS fails as on trial up-1's, with 44 markers at the same
 six ratios of 200.3 to 238.2.
+
+Runs flow-834587d-k and flow-834587d
+------------------------------------
+
+Both are ``make signoff NUM_CORES=8`` of 834587d (the flow of c74211b, the
+RTL of aa42940) on clean clones, started at 20:22 on one machine:
+
+* Run flow-834587d had an empty build folder under ``/var/cache``. It ran at
+  a nice level of 10 beside the other runs.
+* Run flow-834587d-k had a build folder that held a copy of run
+  flow-b73e52b's base flow (the ECO variant's folders removed). The base's
+  inputs and their content stamps were unchanged, so ``make`` began at the
+  timing ECO, whose input ``flow/eco.tcl`` had changed.
+
+Run flow-834587d routed its base by 21:42. Its ``6_final.def`` and the body
+of its ``6_final.spef`` equal run flow-b73e52b's, and its ``6_final.v`` is
+byte-identical, so the base flow of the present commit repeats itself from
+an empty build folder, and run flow-834587d-k's base is the one that the
+current commit builds.
+
+In run flow-834587d-k the prepare step and the first round gave logs equal
+to run flow-b73e52b's but for times and paths. The second round's ``func``
+repair stopped on RSZ-0074 at ``_24477_``, as in that run, and ran again
+without buffering; that round's repair, check, routing and electrical logs
+equal trial rc-1's, and the ECO's ``6_final.def`` and ``6_final.v`` equal
+trial rc-1's. The ECO's metal DRC found no marker. The ECO, metal DRC
+included, ended at 23:13, and the views were written by 23:37; the run was then stopped, since
+its own sign-off would have compared the new database against trial up-1's
+committed views and record. Run flow-834587d wrote the same ECO database
+(equal ``6_final.def``) at 23:54 and ended its ECO, metal DRC included, at
+00:33, 4 h 11 min after its start.
+
+The views of run flow-834587d-k equal trial rc-1's (LEF, both ``func``
+Liberty files, netlist and slow SPEF, compared without their header lines).
+The LEF equals trial up-1's, so the pin table is unchanged; the two
+Liberty files differ from up-1's. They were copied into a clone of
+834587d, and ``signoff run signoff/ipp.toml -D flow=base_eco --record -j 8``
+(own ``--out``) ran on run flow-834587d-k's build from 23:37 to
+00:15:
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed
+   PASS  drc          3 of 3 items passed, 2262 s
+   PASS  lvs          11 of 11 items passed, 984 s
+   PASS  mutants      2 of 2 items passed, 964 s
+   PASS  gatesim      24 of 24 items passed, 716 s
+   OPEN  goals        4 of 5 items passed, 0 s
+           fail die_area_um2: 2.5402e+06 (at most 2.3e+06) [open: ...]
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: ... cell_area_um2=6.0997e+05 wire_length_um=2.8004e+06 power_mw=26.059 period_ns=8.5734 setup_slack_ns=0.14484 hold_slack_ns=0.048082 ...
+   SIGNOFF OPEN ipp-func (not signed off): 29 passed; open: goals; not applicable: frozen, levels, faults, record
+
+Every check passes except the outline goal, which is on the pending list.
+Setup at slow is +0.145 ns in ``func`` (``u_multicast.read_ptr_q[0]`` to
+``u_multicast.cl_addr_q[5]``), +2.109 ns at typical and +2.707 ns at fast,
+and +0.289 ns in ``shift`` and ``capture``; hold +0.048 ns at fast. The
+worst slew is 0.559 ns against 0.595 (``u_lookup.u_way0.u_macro/A_DIN[54]``)
+and the worst load 58.9 fF against 64 (``u_multicast.u_copy_list.u_macro/A_DOUT[60]``),
+at slow; the clock-pin slew is 55 ps at typical; port skew is 0.419 ns in
+``func`` (``core_clk``, ``u_cell_store.u_bank3.rdata_q[32]`` early) and
+0.420 ns in the test modes (``scan_clk[1]``). Power is 26.06 mW and the IR
+drop 0.261% on VDD and 0.301% on VSS; coverage 100% of lines and 448 of 449
+branches; mutants 28 of 30 (survivors 13 and 23) and 20 of 20; gate-level
+simulation 24 of 24.
+
+In a second clone with the same views, ``signoff run signoff/ipp.toml -D
+variant=shift -D flow=base_eco --only
+bench,size,placement,routing,power,ir,slack,constrained,exceptions,goals
+--record -j 4`` gave SIGNOFF PARTIAL with nine groups passed and the
+outline goal open: power 26.65 mW on ``test=shift``, IR 0.164% on VDD and
+0.165% on VSS. ``runs/signoff.csv`` takes the ``ipp-func`` rows of the
+first run and the ``ipp-shift`` rows of the second, and the two Liberty
+files and the record are committed at 6fc3c09.
+
+The project's scripts ran on the same build in that clone: the four-state
+simulations of the RTL, the synthesized and the final netlist pass; ``make
+hold-area`` gives 2.82% (17,179 µm² of 609,969, 0.02% on SRAM inputs);
+``make check-scan`` passes its seven checks (chains of 639, 637, 638, 638,
+638, 638, 637 and 638 flops, seven lockup latches); ``make scan-shift``
+passes; ``make shift-ir`` gives 0.163% on both supplies (1.955 and 1.961
+mV); ``make density`` passes with TM2.c left to the chip; and ``make
+ir-maps`` wrote the maps that are committed as
+``runs/ir/flow_834587d_k_*.png`` (func VSS 3.609 mV, shift VSS 1.977 mV at
+their worst). ``make integration-figures`` on the runs gives the tap
+currents (21.72 mA a rail in ``func``, 22.21 mA in ``shift``), the scan
+port figures and the scan clock of each port given in the integration
+notes. ``make try-views NUM_CORES=4`` on the new committed views routed the
+small chip top with no violation at both corners and timed every path; the
+smallest slack is the fast hold of the lane input, 0.570 ns.

@@ -8,68 +8,61 @@ switch-element planes of the fabric on grant, with multicast by copy lists. It
 is a flat block in IHP SG13G2 with ten SRAMs, a 116.64 MHz core clock, full
 scan in four staggered shift groups, memory BIST and clock gating throughout.
 
-![Routed block of trial up-1](runs/up_1.png)
+![Routed block of run flow-834587d-k](runs/flow_834587d.png)
 
-The picture is the routed block of trial up-1 (the current RTL, run
-flow-a851793's database after the ECO round and the upsize step), written by
-`flow/route_image.py`: the ways facing channel A, the banks facing channel
-B, the copy list and the link memory facing the south band, and the signal
-layers Metal2 to TopMetal1. Release 1.0's is `runs/release_1.png`.
+The picture is the routed block of the current RTL, the database of run
+flow-834587d-k after its timing ECO, written by `flow/route_image.py`: the
+ways facing channel A, the banks facing channel B, the copy list and the
+link memory facing the south band, and the signal layers Metal2 to
+TopMetal1. Release 1.0's is `runs/release_1.png`.
 
 ## Targets
 
-The block is not signed off. The third column gives release 1.0, the last
-database built by one `make signoff` from a clean clone (commit 48341cd, the
-RTL before aa42940)
-(the flow from synthesis to GDS, the timing ECO round, the hand-off views,
-the `signoff` command and the project's own scripts) in 2 h 23 min at 8
-threads. The sign-off's verdict on it is SIGNOFF OPEN for both variants,
-`ipp-func` and `ipp-shift`: every check passes except the outline goal. The
-same database was built first as trial eco-5 at commit 883f12a, whose
-`--record` runs wrote `runs/signoff.csv`, and its run record is "The
-electrical step and release 1.0" in `runs/`.
+The block is not signed off: the outline goal is open and on the pending
+list. The last column gives the current RTL (aa42940) with the current flow,
+the database of run flow-834587d-k: `make signoff NUM_CORES=8` of commit
+834587d from a clean clone, whose build folder held run flow-b73e52b's
+routed base flow. The base's inputs were unchanged, so the run began at the
+timing ECO, and it was stopped once it had written the hand-off views. Run
+flow-834587d, `make signoff NUM_CORES=8` of the same commit from a clean
+clone with an empty build folder, built the same base flow and the same
+ECO database (equal DEF files but for their dates). The LEF and Liberty of
+run flow-834587d-k and `runs/signoff.csv` from the `signoff` command's
+`--record` runs of both variants on its build are committed at 6fc3c09.
+The `--record` run of `ipp-func` gave SIGNOFF OPEN: 29 checks passed and
+only the outline goal is open (`record` not applicable in a `--record`
+run); the `ipp-shift` run passed its nine groups, the outline goal aside.
+Run record "Run flow-a851793 and the upsize step", section "Runs
+flow-834587d-k and flow-834587d", gives the runs.
 
-The last column gives trial up-1, the current RTL (aa42940) with the
-current flow: the database of run flow-a851793, one `make signoff` of
-commit a851793 from a clean clone at 8 threads, with the ECO's upsize step
-of 59617c2 run on it at 8 threads, the hand-off views rebuilt from it, and
-the `signoff` command run on it with `--record` (run record "Run
-flow-a851793 and the upsize step"). Its verdict is SIGNOFF OPEN
-for `ipp-func`: every check passes except the outline goal (29 passed,
-`record` not applicable in a `--record` run), and the `ipp-shift` run's
-groups (power, IR, timing, routing, bench and the figures that it records)
-pass, the outline goal aside. The committed LEF and Liberty under `views/`
-and `runs/signoff.csv` are up-1's, so up-1 is the hand-off of the current
-RTL. Run flow-a851793's own verdict, before the upsize step, is SIGNOFF FAIL
-for `ipp-func` with 25 checks passing: setup in `func` (-0.064 ns at one endpoint), `rebuilt` and
-`record` (against release 1.0's views and record) and the outline goal are
-open, and `clocks` and `electrical` fail only on pending rows under which
-nothing failed any more, since port skew and the clock-gate load passed.
-No `make signoff` with the upsize step in the flow has reached a verdict
-yet: runs flow-8183869 and flow-b73e52b stopped before the sign-off (see
-"Since release 1.0"), and `make signoff` of the current commit has not been
-run.
+The third column gives release 1.0, the last database built by one `make
+signoff` from a clean clone and an empty build folder (commit 48341cd, the
+RTL before aa42940; the flow from synthesis to GDS, the timing ECO round,
+the hand-off views, the `signoff` command and the project's own scripts) in
+2 h 23 min at 8 threads. The sign-off's verdict on it is SIGNOFF OPEN for
+both variants, `ipp-func` and `ipp-shift`: every check passes except the
+outline goal (run record "The electrical step and release 1.0").
 
-| Target | Specification | Release 1.0 | Commit, run | up-1 (59617c2 on run flow-a851793, RTL aa42940) |
+| Target | Specification | Release 1.0 | Commit, run | run flow-834587d-k (834587d; views and record at 6fc3c09; RTL aa42940) |
 |---|---|---|---|---|
-| Setup at slow with OCV, `func` | met | +0.087 ns (`u_axi_regs.counter[9]`); +1.918 ns at typical, +2.416 ns at fast | 48341cd, release 1.0 | +0.213 ns (`u_multicast.cl_addr_q[3]`); +2.092 ns at typical, +2.694 ns at fast; run flow-a851793 before the upsize step -0.064 ns at 1 endpoint |
-| Setup at slow, `shift` and `capture` | met | +0.239 ns; test-mode output budgets met | 48341cd, release 1.0 | +0.272 ns; test-mode output budgets met |
-| Hold at slow, typical and fast | met | met in every mode at every corner, worst +0.034 ns | 48341cd, release 1.0 | met in every mode at every corner, worst +0.051 ns |
-| Slew, capacitance and fanout | within the Liberty limits | none over at any corner; worst slew 0.573 ns against 0.595 at an SRAM input at slow, worst load 59.3 fF against 64 at an SRAM output | 48341cd, release 1.0 | none over at any corner; worst slew 0.546 ns against 0.595 at an SRAM input at slow, worst load 60.7 fF against 64 at an SRAM output |
+| Setup at slow with OCV, `func` | met | +0.087 ns (`u_axi_regs.counter[9]`); +1.918 ns at typical, +2.416 ns at fast | 48341cd, release 1.0 | +0.145 ns (`u_multicast.cl_addr_q[5]`); +2.109 ns at typical, +2.707 ns at fast |
+| Setup at slow, `shift` and `capture` | met | +0.239 ns; test-mode output budgets met | 48341cd, release 1.0 | +0.289 ns; test-mode output budgets met |
+| Hold at slow, typical and fast | met | met in every mode at every corner, worst +0.034 ns | 48341cd, release 1.0 | met in every mode at every corner, worst +0.048 ns |
+| Slew, capacitance and fanout | within the Liberty limits | none over at any corner; worst slew 0.573 ns against 0.595 at an SRAM input at slow, worst load 59.3 fF against 64 at an SRAM output | 48341cd, release 1.0 | none over at any corner; worst slew 0.559 ns against 0.595 at an SRAM input at slow, worst load 58.9 fF against 64 at an SRAM output |
 | Routing | Metal1 to TopMetal1, clean | no violation, no TopMetal2 shape | 48341cd, release 1.0 | no violation, no TopMetal2 shape |
-| DRC, LVS, antennas | clean | pass, pass, pass; the kit's stricter antenna count gives four nets at 200.9 to 208.9 against 200; the hand-off GDS of release 1.0 misses the kit's density rules, which the fill of 15fb4dc meets on the same database | 48341cd, release 1.0; eco-5 | pass, pass, pass; the kit's density deck passes on the hand-off GDS (`make density` on up-1's views), and the stricter antenna count was not run |
+| DRC, LVS, antennas | clean | pass, pass, pass; the kit's stricter antenna count gives four nets at 200.9 to 208.9 against 200; the hand-off GDS of release 1.0 misses the kit's density rules, which the fill of 15fb4dc meets on the same database | 48341cd, release 1.0; eco-5 | pass, pass, pass; the kit's density deck passes on the hand-off GDS (`make density`); the stricter antenna count gives 44 markers at ratios 200.3 to 238.2 on the hand-off GDS of trial rc-1, equal to this run's but for its timestamps (open, design review V3) |
 | Clock-pin slew | 150 ps at typical (the command's) | 53 ps, no pin over | 48341cd, release 1.0 | 55 ps, no pin over |
-| Port skew | 0.5 ns in `func` (the command's), 3% of 40 ns in the test modes | 0.416 ns in `func` (core_clk), 0.405 ns in the test modes (`scan_clk2`) | 48341cd, release 1.0 | 0.426 ns in `func` (core_clk, an early register), 0.429 ns in the test modes (`scan_clk3`) |
+| Port skew | 0.5 ns in `func` (the command's), 3% of 40 ns in the test modes | 0.416 ns in `func` (core_clk), 0.405 ns in the test modes (`scan_clk2`) | 48341cd, release 1.0 | 0.419 ns in `func` (core_clk, an early register), 0.420 ns in the test modes (`scan_clk1`) |
 | Cells | about 32,000 (at most 64,000) | 18,720 synthesized, `RECYCLE_DEPTH` 64 | 48341cd, release 1.0 | 18,662 synthesized, `RECYCLE_DEPTH` 64 |
-| Standard-cell area | | 609,729 µm² after the ECO round | 48341cd, release 1.0 | 610,446 µm² after the ECO |
+| Standard-cell area | | 609,729 µm² after the ECO round | 48341cd, release 1.0 | 609,969 µm² after the ECO |
 | Utilization at start | 56% | 44.0% (pending) | 48341cd, release 1.0 | release 1.0's floorplan, not measured again (pending) |
 | Outline | 1.6:1, at most 2,300,000 µm² (56%), fixed at RTL freeze | 2,016.00 by 1,260.00 µm, 2,540,160 µm² (pending); at the 56% outline of 1,915.20 by 1,195.74 µm no floorplan routes: the best, tm11, ends global routing with 485 of overflow | 48341cd, release 1.0; 47be6bc, tm11 | as release 1.0 (pending) |
 | Receive rate | at most 13.25 line clocks per cell | 13.25 | 48341cd, release 1.0 | 13.25 |
 | Transmit rate | at most 18 core cycles per cell | 18.00 | 48341cd, release 1.0 | 18.00 |
-| Scan chains | eight, two per group, lengths within 2% | 636 to 639 flops (0.47%), groups of 1,274 and 1,275, five lockup latches, one idle register per SRAM off the chains; the chain check and the scan-shift simulation pass on the final database | 48341cd, release 1.0 | 637 to 639 flops (0.31%), groups of 1,275 and 1,276, seven lockup latches, one idle register per SRAM off the chains; the chain check and the scan-shift simulation pass on up-1's database |
-| Hold buffers | under 8% of standard-cell area | 3.35% (20,412 µm²), 0.05% on SRAM inputs | 48341cd, release 1.0 | 2.84% (17,358 µm²), 0.02% on SRAM inputs |
-| Static IR drop, `func` | 2% at 1.25 times peak (1.6% at peak) | VDD 0.225% (2.70 mV), VSS 0.226% (2.71 mV) at 26.25 mW over the workload's full-rate window (20 to 48 µs); maps `runs/ir/ir_func_*.png` | 48341cd, release 1.0 | VDD 0.258% (3.09 mV), VSS 0.2975% (3.57 mV) at 26.07 mW over the same window |
-| Static IR drop, `shift` | 2% at 1.25 times peak (1.6% at peak) | VDD 0.180% (2.16 mV), VSS 0.170% (2.04 mV) at 27.09 mW over the random-pattern part of `test=shift` (161 to 323 µs); maps `runs/ir/ir_shift_*.png` | 48341cd, release 1.0 | VDD 0.165% (1.97 mV), VSS 0.165% (1.98 mV) at 26.67 mW over the same window |
+| Scan chains | eight, two per group, lengths within 2% | 636 to 639 flops (0.47%), groups of 1,274 and 1,275, five lockup latches, one idle register per SRAM off the chains; the chain check and the scan-shift simulation pass on the final database | 48341cd, release 1.0 | 637 to 639 flops (0.31%), groups of 1,275 and 1,276, seven lockup latches, one idle register per SRAM off the chains; the chain check and the scan-shift simulation pass on the final database |
+| Hold buffers | under 8% of standard-cell area | 3.35% (20,412 µm²), 0.05% on SRAM inputs | 48341cd, release 1.0 | 2.82% (17,179 µm²), 0.02% on SRAM inputs |
+| Static IR drop, `func` | 2% at 1.25 times peak (1.6% at peak) | VDD 0.225% (2.70 mV), VSS 0.226% (2.71 mV) at 26.25 mW over the workload's full-rate window (20 to 48 µs); maps `runs/ir/ir_func_*.png` | 48341cd, release 1.0 | VDD 0.261% (3.13 mV), VSS 0.301% (3.61 mV) at 26.06 mW over the same window; maps `runs/ir/flow_834587d_k_func_*.png` |
+| Static IR drop, `shift` | 2% at 1.25 times peak (1.6% at peak) | VDD 0.180% (2.16 mV), VSS 0.170% (2.04 mV) at 27.09 mW over the random-pattern part of `test=shift` (161 to 323 µs); maps `runs/ir/ir_shift_*.png` | 48341cd, release 1.0 | VDD 0.164% (1.97 mV), VSS 0.165% (1.98 mV) at 26.65 mW over the same window; maps `runs/ir/flow_834587d_k_shift_*.png` |
 | Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches (451 of 452: an AXI write accepted while the core is not running) | 48341cd, release 1.0 | 100% of lines, 99.8% of branches (448 of 449, an AXI write accepted while the core is not running) |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (survivors 13 and 24 shown equivalent in the design review), 20 of 20 | 48341cd, release 1.0 | 28 of 30 (survivors 13 and 23, shown equivalent in the design review), 20 of 20 |
 | Gate-level simulation | the command's items | 22 of 22 | 48341cd, release 1.0 | 24 of 24 |
@@ -78,20 +71,15 @@ The block is flat, so the flat timing check across a hierarchy does not apply.
 The SDC sets no slew limit on clock paths, so no clock-pin slew script of our
 own is needed.
 
-Timing and the electrical limits were closed in the ECO round. The clock
-tree and its registers keep their places (acf4b51), every signal driver that
-slews over 1.5 ns at slow on the flow's extraction gets a `sg13g2_buf_8`
-beside it before the repair (6636cf4), and once the round is routed, every
-net that the sign-off's extraction of it puts within 5% of a slew or load
-limit is buffered (0d3e38e and 883f12a). The last step removed route-14's
-one setup miss, a lockup latch driving 300 fF, and its 69 slew and 23 load
-misses at slow, which came from nets that the repair could not see: its own
-new nets, registers, whose resizes the round undoes, and the SRAM nets.
-Detoured nets remain: the SRAM rows leave only the columns, the spine and
-TopMetal1 for upright wires, and the 833 nets that cross the lower rows need
-more than they give (floorplan document, "Spine and vertical crossings"). A
-wider spine taken from the columns (run fb-spine) made global routing worse
-and was not kept.
+Timing and the electrical limits are closed in the ECO (back-end document,
+"Timing ECO"). The clock tree and its registers keep their places, every
+signal driver that slews over 1.5 ns at slow on the flow's extraction gets a
+`sg13g2_buf_8` beside it before the repair, and once a round is routed,
+every net that the sign-off's extraction of it puts within 5% of a slew or
+load limit is buffered. Detoured nets remain: the SRAM rows leave only the
+columns, the spine and TopMetal1 for upright wires, and the 833 nets that
+cross the lower rows need more than they give (floorplan document, "Spine
+and vertical crossings").
 
 The 56% outline is not met. At 1,915.20 by 1,195.74 µm, three floorplans of
 the released arrangement failed detailed placement (run record "Floorplans at
@@ -151,8 +139,9 @@ for each mode, SPEF, SDC by mode and corner, chain description) are rebuilt
 by the same command, and at commit 48341cd the committed LEF and Liberty
 under `views/` equalled the built ones (the sign-off's `rebuilt`). `make
 try-views` placed and timed release 1.0's views in a small chip top at both
-corners (run record "Hand-off views tried in a chip top"); it was not run on
-up-1's. The integration notes are `doc/integration.rst`.
+corners (run record "Hand-off views tried in a chip top"), and the committed
+views of run flow-834587d-k as well (integration notes, "Hand-off views").
+The integration notes are `doc/integration.rst`.
 
 Two checks outside the command were run on the same database (trial eco-5,
 whose final DEF and netlist are byte-identical to release 1.0's). The
@@ -174,9 +163,8 @@ it in these points:
 
 - The RTL is that of aa42940 (see "RTL freeze"), so the netlist and
   placement are no longer release 1.0's.
-
 - The supply taps are 8 by 8 µm TopMetal1 pads that take 16 TopVia2 cuts
-  (design review F5). The committed LEF and Liberty are trial up-1's.
+  (design review F5).
 - `make signoff` runs the kit's density deck on the hand-off GDS
   (`make density`), whose fill passes it (design review V2).
 - The region check divides each region's cells by its rows. Release 1.0's
@@ -185,71 +173,28 @@ it in these points:
 - The floorplan step can place the SRAMs in the arrangements of the 56%
   trials (`IPP_ARRANGEMENT`) and fence any group of gates by its owner
   (`IPP_FENCES`), one rectangle each.
+- Global placement's `buf_1` fanout buffers become `buf_2`, and the later
+  stages repair without `buf_1`. The tree step legalizes the `aclk` delay
+  chains and lays them in walk order before they are measured, moves late
+  port registers of one leaf to an earlier net of their branch after the
+  SRAM taps, taking the registers in the order of their instance names, and
+  stands a gated tree's root beside its gate (back-end document).
 - The ECO runs two rounds of repair, routing and electrical fix; its
   incremental global routes and antenna repair run with `-allow_congestion`,
   so that nets which a step did not change keep their wires, and its repair
   sessions estimate the nets that they make or change from placement
   instead of counting them as ideal wires and buffer with buf_2 and up
-  (design review G7, run record "Rerouted nets and the ECO round"). After
-  the rounds, an upsize step makes each `sg13g2_nand2b_1` on a path that
-  misses setup a `sg13g2_nand2b_2` (run record "Run flow-a851793 and the
-  upsize step").
+  (design review G7). A setup repair that stops on a global route that the
+  resizer cannot walk (RSZ-0074) runs again without buffering. After the
+  rounds, an upsize step makes each `sg13g2_nand2b_1` on a path that misses
+  setup a `sg13g2_nand2b_2`, since the kit gives the two footprints of their
+  own (back-end document, "Timing ECO").
 
-Run flow-b352dcd, `make signoff` of b352dcd on a clean clone, built the
-current RTL (aa42940) first and ended with SIGNOFF FAIL for ipp-func: setup
-in `func` -0.127 ns through buf_1 fanout buffers of global placement's
-timing repair, one clock-gate output at 315.1 fF against 300, and port skew
-in `func` of 0.844 ns (`aclk`) and 0.788 ns (`core_clk`) (run record
-"Stalled cells, multicast counts and run flow-b352dcd"). The flow now
-legalizes the `aclk` delay chains and lays them in walk order before they
-are measured, moves late port registers of one leaf to an earlier net of
-their branch after the SRAM taps, stands a gated tree's root beside its
-gate, and turns global placement's `buf_1` fanout buffers into `buf_2`
-while the later stages repair without `buf_1` (run record "Port registers,
-gated roots and run flow-dabb245", runs flow-dabb245 and flow-c098d8d and
-trials ct-1 to ct-4).
-
-Run flow-a851793, `make signoff` of a851793 on a clean clone at 8 threads,
-routed its base flow with no violation and, on the routed base, passed port
-skew at every corner (worst `core_clk` port register 0.426 ns from the
-mean) and the clock-gate load. After the ECO round one path missed setup at
-slow in `func`, by 0.064 ns at `u_multicast.cl_addr_q[8]`, through a
-`sg13g2_nand2b_1` that drove 141.7 fF with 1.33 ns of slew. The kit gives
-`nand2b_1` and `nand2b_2` footprints of their own and the platform has the
-resizer match footprints, so no repair of the flow could upsize it. The ECO
-now ends with an upsize step for such cells (59617c2, back-end document,
-"Timing ECO", step 8), and trial up-1 ran it on the run's ECO database: two
-cells upsized, three nets routed again with no violation, and setup +0.213
-ns in `func` (run record "Run flow-a851793 and the upsize step").
-
-Two `make signoff` runs with the upsize step in the flow stopped before the
-sign-off (same run record). Run flow-8183869, `make signoff` of 8183869,
-stopped while it wrote the hand-off views, when its machine stopped, and its
-build was lost; its upsize step had read setup +0.129 ns in `func`. Its base
-differed from run flow-a851793's in the order of one clock net's pins,
-because the tree step's port-register pass took the registers in the order
-of their OpenSTA handles, which are addresses; from b73e52b it takes them
-in the order of their names. Run flow-b73e52b, `make signoff` of b73e52b,
-routed its base with no violation and stopped in the ECO's second round,
-where the resizer could not walk the global route of a net on the worst
-path (RSZ-0074). From c74211b the setup repair then runs again without
-buffering. Trial rc-1 ran the rest of the ECO recipe by hand with that
-change on the run's database: the second round routed with no violation,
-the upsize step found nothing to upsize, the kit's metal DRC found no
-marker, and the sign-off's parasitics, slack, clocks, electrical, routing
-and antenna groups passed, with setup +0.145 ns in `func` and +0.289 ns in
-`shift` and `capture` at slow and hold +0.048 ns. The rest of the sign-off
-was not run on the trial, and the committed views stay trial up-1's, so the
-last column of the targets table is still up-1's.
-
-The earlier runs of this flow led to the ECO's present form. A `make
-signoff` of 29be75d (run flow-29be75d) ran one ECO round and ended with
-SIGNOFF FAIL for ipp-func: setup at slow in `func` missed by 0.849 ns at 9
-endpoints and 8 pins slewed 3.19 ns against 2.51, both made by the ECO
-round's own rerouting and ideal new nets. With the changes of f88ba88, trial
-eco-r on the base database of a later run missed by 0.226 ns at 2 endpoints
-through buf_1 buffers of the ECO's repair, and a59c837 took buf_1 out of
-that repair (run record "Rerouted nets and the ECO round").
+The runs that led to these changes, and the runs of the current RTL that
+stopped before a verdict, are recorded in `runs/` ("Stalled cells,
+multicast counts and run flow-b352dcd", "Port registers, gated roots and
+run flow-dabb245", "Rerouted nets and the ECO round" and "Run flow-a851793
+and the upsize step").
 
 ## Tools
 
@@ -266,11 +211,14 @@ and the IHP SG13G2 PDK (`$PDK_ROOT/ihp-sg13g2`). `make model` also needs rumur
 lock,design,bench,coverage,mutants`, the flow through global placement with
 its placement and floorplan checks, the scan chain check and `signoff run
 --early` on the placed database. `make signoff` rebuilds everything to GDS,
-runs the timing ECO round and the hand-off views, and runs the whole
-sign-off with the project's own scripts on the ECO round's database. For
-release 1.0, `make signoff` from an empty build folder took 2 hours 23
-minutes at 8 threads, for run flow-b352dcd, with two ECO rounds,
-4 h 36 min, and for run flow-a851793 5 h 28 min. `make tb TB_DEPTH=16` runs the top-level bench at a recycling
+runs the timing ECO and the hand-off views, and runs the whole sign-off
+with the project's own scripts on the ECO's database. From an empty build
+folder at 8 threads it takes about five and a half hours: 5 h 28 min for
+run flow-a851793, whose ECO is the present one without the upsize step;
+run flow-834587d reached the end of its ECO in 4 h 11 min while other runs
+shared the machine. A stage is rebuilt only when the content of its inputs
+changes, so a clean clone over a kept build folder reruns only what
+changed. `make tb TB_DEPTH=16` runs the top-level bench at a recycling
 depth of 16 instead of the default 64.
 
 ## Layout of the repository
