@@ -898,11 +898,16 @@ run after it.
        8183869, stopped in its hand-off views when its machine stopped, and
        run flow-b73e52b stopped in the ECO's second round, where the resizer
        could not walk one net's global route (RSZ-0074); from c74211b that
-       repair runs again without buffering. No ``make signoff`` with the
-       upsize step has reached a verdict, so the finding stays open.
+       repair runs again without buffering. Run flow-834587d-k, ``make
+       signoff`` of 834587d, built the ECO database and views with all of
+       these (run flow-834587d, from an empty build folder, the same), and
+       run flow-6fc3c09, ``make signoff`` of the commit that holds its views
+       and record, gave SIGNOFF OPEN for ``ipp-func`` with the outline goal
+       alone open (setup +0.145 ns in ``func``). The finding is closed.
      - Run record "Rerouted nets and the ECO round" (net-by-net comparison
        of the prepare step's database, the prepare step's global route with
        and without ``-allow_congestion``, the ``func`` repair with and
        without the parasitics source, trials eco-r and eco-s); run record
        "Port registers, gated roots and run flow-dabb245"; run record
-       "Run flow-a851793 and the upsize step"
+       "Run flow-a851793 and the upsize step" (sections "Runs
+       flow-834587d-k and flow-834587d" and "Run flow-6fc3c09")

@@ -585,8 +585,16 @@ Area is the standard-cell area without the SRAMs.
      - 0
      - 0 (router, ECO metal DRC, sign-off DRC)
      - 609,969
+   * - flow-6fc3c09
+     - sign-off (``make signoff`` of 6fc3c09 on a clean clone over a copy of flow-834587d-k's build, 8 threads; SIGNOFF OPEN, only the outline goal open)
+     - +0.145 (``func``); +0.289 (``shift`` and ``capture``)
+     - 0.00
+     - +0.048
+     - 0
+     - 0 (router, sign-off DRC)
+     - 609,969
    * - flow-834587d
-     - ECO (``make signoff`` of 834587d on a clean clone with an empty build folder, 8 threads at nice 10, stopped after the views; base and ECO DEF equal to flow-b73e52b's and flow-834587d-k's)
+     - ECO (``make signoff`` of 834587d on a clean clone with an empty build folder, 8 threads at nice 10, stopped after the views; base and ECO DEF and the views equal to flow-b73e52b's and flow-834587d-k's but for dates)
      -
      -
      -

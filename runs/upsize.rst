@@ -379,7 +379,12 @@ included, ended at 23:13, and the views were written by 23:37; the run was then 
 its own sign-off would have compared the new database against trial up-1's
 committed views and record. Run flow-834587d wrote the same ECO database
 (equal ``6_final.def``) at 23:54 and ended its ECO, metal DRC included, at
-00:33, 4 h 11 min after its start.
+00:33, 4 h 11 min after its start. Its hand-off views were written by 00:54
+and equal run flow-834587d-k's without their header lines (LEF, the six
+Liberty files, both netlists, both SPEF files, the ``func`` SDC at slow and
+the chain description), and its GDS differs only in the timestamps of its
+library and structure records; the run was then stopped for the same
+reason.
 
 The views of run flow-834587d-k equal trial rc-1's (LEF, both ``func``
 Liberty files, netlist and slow SPEF, compared without their header lines).
@@ -439,3 +444,30 @@ port figures and the scan clock of each port given in the integration
 notes. ``make try-views NUM_CORES=4`` on the new committed views routed the
 small chip top with no violation at both corners and timed every path; the
 smallest slack is the fast hold of the lane input, 0.570 ns.
+
+Run flow-6fc3c09
+----------------
+
+``make signoff NUM_CORES=8`` of 6fc3c09, the commit that holds run
+flow-834587d-k's views and record, ran from 00:35 to 01:32 on a clean clone
+whose build folder was a copy of run flow-834587d-k's. No input of the flow,
+the ECO or the views had changed in content, so ``make`` went straight to
+the sign-off and the project's scripts:
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 2248 s
+   OPEN  goals        4 of 5 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF OPEN ipp-func (not signed off): 30 passed; open: goals; not applicable: frozen, levels, faults
+   SIGNOFF PARTIAL ipp-shift (not signed off): 2 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+
+``rebuilt`` finds no entry of the two Liberty files different and the LEF
+and supply taps equal, and ``record`` finds every figure within 2% of
+``runs/signoff.csv``. The ``ipp-shift`` run (``--only power,ir``) passed
+with 26.65 mW and 0.164% on VDD and 0.165% on VSS. The project's scripts all
+passed: the three four-state simulations, ``make hold-area`` (2.82%, 0.02%
+on SRAM inputs), ``make check-scan`` (7 passed), ``make scan-shift``,
+``make shift-ir`` (0.16%), ``make ir-maps`` (the same worst drops as the
+committed maps) and ``make density``. ``make`` ended without an error.

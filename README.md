@@ -25,15 +25,25 @@ the database of run flow-834587d-k: `make signoff NUM_CORES=8` of commit
 routed base flow. The base's inputs were unchanged, so the run began at the
 timing ECO, and it was stopped once it had written the hand-off views. Run
 flow-834587d, `make signoff NUM_CORES=8` of the same commit from a clean
-clone with an empty build folder, built the same base flow and the same
-ECO database (equal DEF files but for their dates). The LEF and Liberty of
+clone with an empty build folder, built the same base flow, ECO database
+and hand-off views (equal files but for their dates and timestamps) and was
+stopped there too. The LEF and Liberty of
 run flow-834587d-k and `runs/signoff.csv` from the `signoff` command's
 `--record` runs of both variants on its build are committed at 6fc3c09.
 The `--record` run of `ipp-func` gave SIGNOFF OPEN: 29 checks passed and
 only the outline goal is open (`record` not applicable in a `--record`
 run); the `ipp-shift` run passed its nine groups, the outline goal aside.
-Run record "Run flow-a851793 and the upsize step", section "Runs
-flow-834587d-k and flow-834587d", gives the runs.
+Run flow-6fc3c09, `make signoff NUM_CORES=8` of 6fc3c09 from a clean clone
+on a copy of run flow-834587d-k's build folder, reran nothing before the
+sign-off, since no input of the flow, the ECO or the views had changed. Its
+verdict is SIGNOFF OPEN for `ipp-func`: 30 checks passed, `rebuilt` and
+`record` among them, and only the outline goal is open. Its `ipp-shift` run of power and IR passed
+(26.65 mW, 0.165% at worst), and every project script of `make signoff`
+passed: the four-state simulations, hold-buffer area, the chain check, the
+scan-shift simulation, the shift IR stand-in, the IR maps and the kit's
+density deck. It took 58 minutes at 8 threads.
+Run record "Run flow-a851793 and the upsize step", sections "Runs
+flow-834587d-k and flow-834587d" and "Run flow-6fc3c09", gives the runs.
 
 The third column gives release 1.0, the last database built by one `make
 signoff` from a clean clone and an empty build folder (commit 48341cd, the
@@ -43,7 +53,7 @@ the hand-off views, the `signoff` command and the project's own scripts) in
 both variants, `ipp-func` and `ipp-shift`: every check passes except the
 outline goal (run record "The electrical step and release 1.0").
 
-| Target | Specification | Release 1.0 | Commit, run | run flow-834587d-k (834587d; views and record at 6fc3c09; RTL aa42940) |
+| Target | Specification | Release 1.0 | Commit, run | run flow-834587d-k (834587d; views and record at 6fc3c09, sign-off run flow-6fc3c09; RTL aa42940) |
 |---|---|---|---|---|
 | Setup at slow with OCV, `func` | met | +0.087 ns (`u_axi_regs.counter[9]`); +1.918 ns at typical, +2.416 ns at fast | 48341cd, release 1.0 | +0.145 ns (`u_multicast.cl_addr_q[5]`); +2.109 ns at typical, +2.707 ns at fast |
 | Setup at slow, `shift` and `capture` | met | +0.239 ns; test-mode output budgets met | 48341cd, release 1.0 | +0.289 ns; test-mode output budgets met |
@@ -188,7 +198,9 @@ it in these points:
   resizer cannot walk (RSZ-0074) runs again without buffering. After the
   rounds, an upsize step makes each `sg13g2_nand2b_1` on a path that misses
   setup a `sg13g2_nand2b_2`, since the kit gives the two footprints of their
-  own (back-end document, "Timing ECO").
+  own (back-end document, "Timing ECO"). Every step of the ECO runs inside
+  `make signoff` (`flow/eco.tcl`); the current layout needs no ECO script
+  or metal patch outside the flow.
 
 The runs that led to these changes, and the runs of the current RTL that
 stopped before a verdict, are recorded in `runs/` ("Stalled cells,
