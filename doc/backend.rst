@@ -406,8 +406,30 @@ OpenROAD session of its own:
    nets that it changed are routed as in step 5. In run flow-a851793 the one
    setup miss after the two rounds (-0.064 ns at slow in ``func``) ended in
    a ``nand2b_1`` that drove 141.7 fF with 1.33 ns of slew.
-9. ORFS's final report and GDS steps run in the ECO variant, and the kit's
-   metal DRC runs on the GDS; a marker stops the round.
+9. Diodes (``flow/antenna_diodes.tcl``). Every signal input of an SRAM,
+   its clock included, and every cell input that an SRAM output drives gets
+   a ``sg13g2_antennanp`` of its own (``ipp_sram_diode_<n>``), started 1 µm
+   outside the macro's halo straight out from an SRAM pin, or on the cell
+   for a cell input, and legalized onto the nearest free sites with every
+   other cell held. The kit's antenna rules count a diffusion for a layer
+   only where that layer or a lower one joins it: an SRAM input has a small
+   gate inside the macro and brings the macro's own wire to the route, which
+   the flow's antenna check does not see, and a gate that an SRAM output
+   drives meets its driver, inside the macro, only where the route reaches
+   the macro's pin. The diodes go on every such pin, not only on the nets
+   that fail today, since a new route moves the faults to other nets. The
+   nets that gained a diode lose their wires and are routed as in step 5.
+   The diodes and their wires load nets whose slews the electrical fix had
+   already measured, so the sign-off extracts the result, the electrical fix
+   of step 6 runs once more on it (its buffers are named ``*_r3_*``), and the
+   diode step runs again: a pin whose net still has a diode of the step
+   within 100 µm (``IPP_DIODE_REACH`` in ``mk/flow.mk``) keeps it, and a pin
+   that a buffer moved to a new net gets one. The step stops if a new diode
+   lands farther than that from its pin; ``make check-diodes`` checks the
+   same on the signed-off database, and ``make antenna-strict`` runs the
+   kit's antenna deck made stricter in this way on the hand-off GDS.
+10. ORFS's final report and GDS steps run in the ECO variant, and the kit's
+    metal DRC runs on the GDS; a marker stops the round.
 
 Power windows
 -------------

@@ -1,12 +1,13 @@
 # Checks of every landing: sign-off's function checks on the sources, the unit
 # tests, the flow through global placement with its floorplan and scan checks,
-# and sign-off's early check on the placed database
+# sign-off's early check on the placed database, and the diode check's failure
+# on that database, which has no diodes yet
 CI_OUT := $(BUILD)/signoff/ci
 CI_ONLY ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-units ci-signoff ci-early
 
-ci: lint ci-units ci-signoff place check-scan ci-early
+ci: lint ci-units ci-signoff place check-scan ci-early check-diodes-case
 
 ci-units: test-line test-ingress test-egress test-control test-model
 

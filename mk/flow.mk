@@ -183,10 +183,15 @@ ECO_PARASITICS := $(abspath $(BUILD))/signoff/ipp-eco-parasitics
 ECO_STEP := $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl IPP_ROOT=$(CURDIR) \
 	IPP_ECO_PARASITICS=$(ECO_PARASITICS)/parasitics
 
-.PHONY: eco
-eco: $(ECO_RESULTS)/6_final.gds
+# The rounds and the upsize step end on a routed and filled database, kept as
+# $(ECO_UPSIZED); the diode step then starts from it (below).
+ECO_UPSIZED := $(ECO_RESULTS)/6_0_eco_upsized.odb
 
-$(ECO_RESULTS)/6_final.gds: $(FLOW_STAMPS)/final_reported $(ECO_INPUTS) $(ECO_SETTINGS)
+.PHONY: eco eco-upsized
+eco: $(ECO_RESULTS)/6_final.gds
+eco-upsized: $(ECO_UPSIZED)
+
+$(ECO_UPSIZED): $(FLOW_STAMPS)/final_reported $(ECO_INPUTS) $(ECO_SETTINGS)
 	@test "$(realpath $(BUILD))" = "$(realpath build)" || \
 		{ echo "eco: the sign-off reads build/, which is not $(BUILD)"; exit 1; }
 	rm -rf $(ECO_RESULTS) $(ECO_PARASITICS) $(ECO_PARASITICS)-routed
@@ -218,6 +223,34 @@ $(ECO_RESULTS)/6_final.gds: $(FLOW_STAMPS)/final_reported $(ECO_INPUTS) $(ECO_SE
 		$(ECO_STEP) RUN_LOG_NAME_STEM=6_0_eco_upsize_$$mode IPP_ECO_STEP=upsize IPP_MODE=$$mode || exit 1; \
 	done
 	$(ECO_STEP) RUN_LOG_NAME_STEM=6_0_eco_upsize_route IPP_ECO_STEP=route
+	cp $(ECO_RESULTS)/6_1_fill.odb $@
+
+# Antenna diodes beside the SRAM pins
+# Every SRAM input and every cell input that an SRAM output drives gets a
+# diode of its own on the free sites nearest the pin (flow/antenna_diodes.tcl),
+# and the route step of flow/eco.tcl routes the nets that gained one. The
+# diodes and their wires load those nets after the rounds' electrical fix has
+# run, so the electrical fix runs once more on the sign-off's extraction of
+# the result; a pin that its buffers leave without a diode on its net gets a
+# new one, and the final report, GDS and the kit's DRC follow. The diode step
+# stops if a new diode lands more than IPP_DIODE_REACH um from its pin, and
+# scripts/check_diodes.tcl checks the same on the signed-off database.
+IPP_DIODE_REACH := 100
+DIODE_INPUTS := $(call content_stamp,diodes,flow/antenna_diodes.tcl flow/diode_lib.tcl flow/eco.tcl scripts/eco_drc.sh)
+DIODE_SETTINGS := $(call flow_settings,diodes,Final,IPP_DIODE_REACH=$(IPP_DIODE_REACH))
+DIODE_STEP := $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/antenna_diodes.tcl IPP_DIODE_REACH=$(IPP_DIODE_REACH)
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_UPSIZED) $(DIODE_INPUTS) $(DIODE_SETTINGS)
+	rm -rf $(ECO_PARASITICS)-diodes
+	cp $(ECO_UPSIZED) $(ECO_RESULTS)/6_1_fill.odb
+	$(DIODE_STEP) RUN_LOG_NAME_STEM=6_0_eco_diodes IPP_DIODE_REPORT=$(ECO_REPORTS)/6_0_eco_diodes.rpt
+	$(ECO_STEP) RUN_LOG_NAME_STEM=6_0_eco_diodes_route IPP_ECO_STEP=route
+	cp $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.odb
+	signoff run signoff/ipp.toml -D flow=$(ECO_VARIANT) --only parasitics -j $(NUM_CORES) --out $(ECO_PARASITICS)-diodes
+	$(ECO_STEP) RUN_LOG_NAME_STEM=6_0_eco_diodes_electrical IPP_ECO_STEP=electrical IPP_ECO_ROUND=3 \
+		IPP_ECO_ROUTED_PARASITICS=$(ECO_PARASITICS)-diodes/parasitics
+	$(DIODE_STEP) RUN_LOG_NAME_STEM=6_0_eco_diodes_again IPP_DIODE_REPORT=$(ECO_REPORTS)/6_0_eco_diodes_again.rpt
+	$(ECO_STEP) RUN_LOG_NAME_STEM=6_0_eco_diodes_again_route IPP_ECO_STEP=route
 	$(ECO_ORFS) do-6_report do-gds
 	scripts/eco_drc.sh $(ECO_RESULTS)/6_final.gds $(ECO_REPORTS)/6_final_drc.lyrdb $(NUM_CORES)
 	$(call stage_report,6_final,$(ECO_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final.spef,$(ECO_ORFS))

@@ -33,7 +33,9 @@ DFG_CASE_FILES = tests/cases/dfg_clock_mux_tb.sv tests/cases/dfg_clock_mux.v tes
 DFG_CASE_FLAGS ?= --binary -j 1 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-ZERODLY \
 	-DFUNCTIONAL --x-initial unique --x-assign unique --top-module dfg_clock_mux_tb
 
-.PHONY: four-state hold-area ir-maps ir-maps-case shift-ir dfg-case
+CHECK_DIODES_DB ?= $(BUILD)/flow/results/ihp-sg13g2/ipp/base_eco/6_final.odb
+
+.PHONY: four-state hold-area ir-maps ir-maps-case shift-ir dfg-case check-diodes check-diodes-case
 
 four-state:
 	scripts/four_state_sim.sh $(FOUR_STATE_RUN) $(FOUR_STATE_NETLIST)
@@ -42,6 +44,24 @@ hold-area:
 	mkdir -p $(SCRIPTS_BUILD)
 	set -o pipefail; HOLD_AREA_DB=$(HOLD_AREA_DB) openroad -exit -no_splash -no_init -threads 1 \
 		scripts/hold_buffer_area.tcl 2>&1 | tee $(SCRIPTS_BUILD)/hold_area.log
+
+# Every SRAM input and every cell input that an SRAM output drives has a
+# diode of the flow's diode step within its reach (mk/flow.mk)
+check-diodes:
+	mkdir -p $(SCRIPTS_BUILD)
+	set -o pipefail; CHECK_DIODES_DB=$(CHECK_DIODES_DB) CHECK_DIODES_REACH=$(IPP_DIODE_REACH) \
+		openroad -exit -no_splash -no_init -threads 1 scripts/check_diodes.tcl 2>&1 | tee $(SCRIPTS_BUILD)/check_diodes.log
+
+# The check on the placed database, which has no diodes yet, must fail with
+# every pin listed as without one.
+check-diodes-case: place
+	mkdir -p $(SCRIPTS_BUILD)
+	CHECK_DIODES_DB=$(FLOW_RESULTS)/3_3_place_gp.odb CHECK_DIODES_REACH=$(IPP_DIODE_REACH) \
+		openroad -exit -no_splash -no_init -threads 1 scripts/check_diodes.tcl > $(SCRIPTS_BUILD)/check_diodes_case.log 2>&1; \
+	status=$$?; tail -5 $(SCRIPTS_BUILD)/check_diodes_case.log; \
+	[ $$status -ne 0 ] && grep -q '^result FAIL$$' $(SCRIPTS_BUILD)/check_diodes_case.log \
+		&& grep -Eq '^without_diode [1-9]' $(SCRIPTS_BUILD)/check_diodes_case.log \
+		|| { echo "check-diodes-case: the check did not fail on a database without diodes"; exit 1; }
 
 ir-maps:
 	python3 scripts/ir_map.py $(IR_FUNC_RUN) --mode func --taps $(IR_TAPS) --supply $(IR_SUPPLY) \

@@ -1,7 +1,7 @@
 # Whole sign-off: every result rebuilt from the checkout to GDS, the timing
-# ECO, the signoff command on both power variants, and the project's own
-# scripts, all on the ECO round's database, and the kit's density deck on the
-# hand-off GDS. make shift-ir stays as the project's own estimate of the shift
+# ECO and its diode step, the signoff command on both power variants, and the
+# project's own scripts, all on the ECO round's database, and the kit's
+# density deck and its antenna deck made stricter on the hand-off GDS. make shift-ir stays as the project's own estimate of the shift
 # IR beside the command's.
 SIGNOFF_OUT := $(BUILD)/signoff
 FINAL_ODB := $(ECO_RESULTS)/6_final.odb
@@ -28,3 +28,5 @@ signoff-scripts:
 	$(MAKE) --no-print-directory ir-maps IR_FUNC_RUN=$(SIGNOFF_OUT)/ipp-func IR_SHIFT_RUN=$(SIGNOFF_OUT)/ipp-shift \
 		IR_TAPS=$(ECO_RESULTS)/ipp_power_sources.toml
 	$(MAKE) --no-print-directory density
+	$(MAKE) --no-print-directory check-diodes CHECK_DIODES_DB=$(FINAL_ODB)
+	$(MAKE) --no-print-directory antenna-strict

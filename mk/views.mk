@@ -50,7 +50,7 @@ density:
 	scripts/density_check.sh $(VIEWS_DIR)/ipp.gds $(VIEWS_DIR)/density $(NUM_CORES)
 
 # Kit antenna deck made stricter (a diode joined only through a higher metal
-# does not count) on the GDS of make views, outside make signoff and CI; it
+# does not count) on the GDS of make views, in make signoff and outside CI; it
 # lists each marker's rule and cumulative ratio (design review V3)
 .PHONY: antenna-strict
 antenna-strict:

@@ -4,7 +4,7 @@
 # metal alone. The deck is edited at run time into REPORT_DIR (the kit's file
 # is only read). Fails on any marker, a missing tool or file, a run that
 # stops, or a report that cannot be read. It takes about 7 minutes on the
-# block's GDS and is run by make antenna-strict, outside make signoff.
+# block's GDS and is run by make antenna-strict, which make signoff runs.
 # usage: scripts/antenna_strict.sh GDS REPORT_DIR
 set -uo pipefail
 
