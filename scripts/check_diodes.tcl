@@ -5,11 +5,7 @@
 # setting or database, or a block without SRAMs.
 # usage: CHECK_DIODES_DB=... CHECK_DIODES_REACH=<um> openroad -exit scripts/check_diodes.tcl
 
-proc fail { message } {
-  puts "error $message"
-  puts "result FAIL"
-  exit 1
-}
+source [file join [file dirname [info script]] check_lib.tcl]
 
 foreach name {CHECK_DIODES_DB CHECK_DIODES_REACH} {
   if { ![info exists ::env($name)] || $::env($name) eq "" } {
@@ -21,16 +17,7 @@ set reach $::env(CHECK_DIODES_REACH)
 if { ![string is double -strict $reach] || $reach <= 0 } {
   fail "CHECK_DIODES_REACH is not a distance: $reach"
 }
-if { ![file readable $database] } {
-  fail "cannot read $database"
-}
-if { [catch { read_db $database } message] } {
-  fail "read_db $database: $message"
-}
-set block [ord::get_db_block]
-if { $block eq "NULL" } {
-  fail "$database holds no block"
-}
+set block [read_block $database]
 source [file join [file dirname [info script]] .. flow diode_lib.tcl]
 
 set targets [diode_targets $block 0.0]

@@ -1,26 +1,13 @@
 # Hold buffer area of ipp as a share of its standard-cell area
 set limit_pct 8.0
 
-proc fail {message} {
-    puts "error $message"
-    puts "result FAIL"
-    exit 1
-}
+source [file join [file dirname [info script]] check_lib.tcl]
 
 if {![info exists ::env(HOLD_AREA_DB)] || $::env(HOLD_AREA_DB) eq ""} {
     fail "HOLD_AREA_DB is not set"
 }
 set database $::env(HOLD_AREA_DB)
-if {![file readable $database]} {
-    fail "cannot read $database"
-}
-if {[catch {read_db $database} message]} {
-    fail "read_db $database: $message"
-}
-set block [ord::get_db_block]
-if {$block eq "NULL"} {
-    fail "$database holds no block"
-}
+set block [read_block $database]
 set micron [$block getDbUnitsPerMicron]
 
 # standard cells and hold buffers
