@@ -358,24 +358,33 @@ Found in verification
        passed with the new one (run record "Hand-off views tried in a chip
        top").
    * - V3
-     - The kit's antenna deck, made stricter so that a diode joined only
-       through a higher metal does not count, marks four nets of release 1.0
-       at cumulative ratios of 200.9 to 208.9 against 200. The flow's and the
-       command's antenna checks pass on them.
-     - minor
-     - None yet. Each would need a diode on the gate's own metal, or its
-       route broken up by a lower layer.
-     - ``make antenna-strict`` (``scripts/antenna_strict.sh``), which edits
-       the kit's deck at run time and lists the markers by rule with their
-       cumulative ratios. On the GDS of trial eco-5, which differs from
-       release 1.0's only in its timestamps, it fails with 34 markers on the
-       four nets (Ant.b on Metal3 4, Metal4 6, Metal5 8, TopMetal1 8,
-       TopMetal2 8; ratios 200.9, 207.8 and 208.9) in 6 minutes. On the
-       hand-off GDS of trial up-1 (the current RTL) it fails with 44
-       markers (Ant.b on Metal3 4, Metal4 4, Metal5 12, TopMetal1 12,
-       TopMetal2 12; six ratios from 200.3 to 238.2), and on that of trial
-       rc-1, whose database run flow-834587d-k rebuilt, with the same 44
-       markers and ratios. It is not part of ``make signoff``.
+     - The kit's antenna deck, made stricter so that a diode or driver counts
+       on a layer only where that layer or a lower one joins it, marks nets
+       that the flow's and the command's antenna checks pass: four nets of
+       release 1.0 at cumulative ratios of 200.9 to 208.9 against 200, and on
+       the ECO's GDS of 16b64ed three SRAM input nets at 239 (Metal3), 228
+       and 220 (Metal5). Neither check sees the gate and wire inside an SRAM.
+     - moderate
+     - A diode step after the ECO's rounds (back-end document, "Timing ECO",
+       step 9; commit 324a865) gives every signal input of an SRAM and every
+       cell input that an SRAM output drives a ``sg13g2_antennanp`` of its
+       own within 100 µm, routes the nets again and reruns the electrical
+       fix. Open: one net without an SRAM pin, ``_09341_`` (input A of
+       ``_25752_``, driven 239 µm away), stays at 200.3 from Metal3 up in run
+       flow-324a865.
+     - ``make antenna-strict`` (``scripts/antenna_strict.sh``, part of
+       ``make signoff``), which edits the kit's deck at run time and lists
+       the markers by rule with their cumulative ratios. On the GDS of trial
+       eco-5 (release 1.0's database) it fails with 34 markers on four nets,
+       on the hand-off GDS of trial rc-1 (run flow-834587d-k's database) with
+       44 markers at six ratios from 200.3 to 238.2, and on the hand-off GDS
+       of run flow-324a865 with 10 markers at one ratio, 200.3 (run record
+       "SRAM pin diodes and run flow-324a865"). ``make check-diodes``
+       (``scripts/check_diodes.tcl``, part of ``make signoff``) passes on
+       run flow-324a865's database (3,238 pins, none without a diode, the
+       farthest 80.17 µm away), and ``make check-diodes-case`` (part of
+       ``make ci``) shows it failing on the placed database, which has no
+       diodes.
 
 Runs without the fixes
 ----------------------

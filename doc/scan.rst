@@ -421,6 +421,15 @@ both test modes at every corner (worst +0.051 ns, at fast). In ``func`` every
 chain hop is met as well, since the worst ``func`` setup slack is +0.145 ns at
 slow.
 
+Run flow-324a865 adds the SRAM pin diodes after the ECO's rounds (run record
+"SRAM pin diodes and run flow-324a865"). ``make check-scan`` passes its seven
+checks on its final database, with the same chain lengths and seven lockup
+latches, its description places the lockup latches at the same cells, and
+``make scan-shift`` passes. In its sign-off, setup in ``shift`` and
+``capture`` is met at slow (+0.264 ns), hold in both test modes at every
+corner (worst +0.041 ns, at fast), and the worst ``func`` setup slack is
++0.054 ns at slow.
+
 Shift simulation
 ----------------
 

@@ -11,7 +11,8 @@ step and release 1.0", "Candidates at 56%", "Rerouted nets and the ECO
 round", "Stalled cells, multicast counts and run flow-b352dcd" and "Port
 registers, gated roots and run flow-dabb245" and "Run flow-a851793 and the
 upsize step" (with runs flow-8183869, flow-b73e52b, flow-834587d-k and
-flow-834587d) for the flow,
+flow-834587d) and "SRAM pin diodes and run flow-324a865" (with trial dt-1
+and run flow-b824c29) for the flow,
 and "Function checks" for the sign-off's function checks.
 
 Up to place-5, timing is at the slow corner with 5% OCV and the flow's SDC,
@@ -601,6 +602,30 @@ Area is the standard-cell area without the SRAMs.
      - 0
      - 0 (router, ECO metal DRC)
      -
+   * - dt-1
+     - diode step (trial, on the routed base database without the ECO's rounds; stopped at the sign-off's extraction)
+     -
+     -
+     -
+     - 0
+     - 0 (router)
+     -
+   * - flow-324a865
+     - sign-off (``make eco-upsized`` from an empty build folder, then ``make signoff`` of 324a865 on a clean clone over it, 8 threads; ``--record`` runs of both variants on its build at 9250857; SIGNOFF OPEN, only the outline goal open; ``make antenna-strict`` fails on one net at 200.3)
+     - +0.054 (``func``); +0.264 (``shift`` and ``capture``)
+     - 0.00
+     - +0.041
+     - 0
+     - 0 (router, ECO metal DRC, sign-off DRC)
+     - 631,272
+   * - flow-b824c29
+     - sign-off (``make signoff`` of b824c29 on a clean clone over flow-324a865's build, 8 threads; SIGNOFF OPEN, only the outline goal open; ``make antenna-strict`` fails on one net at 200.3)
+     - +0.054 (``func``); +0.264 (``shift`` and ``capture``)
+     - 0.00
+     - +0.041
+     - 0
+     - 0 (router, sign-off DRC)
+     - 631,272
 
 From cts-1 on, timing is per mode from the mode's own SDC with propagated
 clocks and placement parasitics, setup at slow and hold at fast, and the area
@@ -626,9 +651,11 @@ its ECO round's database (run record "Global-route reserves and route-13").
 From route-14 to eco-5, ``runs/signoff.csv`` held route-14's sign-off
 figures (the ``--record`` run at commit 6c455ff on the build of the clean
 ``make signoff`` of 6636cf4, run record "Weak drivers, the ECO script and
-route-14"). It now holds those of eco-5 for both variants (``--record`` runs
-at 883f12a), which release 1.0 repeats: its ``record`` check passes (run
-record "The electrical step and release 1.0").
+route-14"). From eco-5 it held those of eco-5 for both
+variants (``--record`` runs at 883f12a), which release 1.0 repeats: its
+``record`` check passes (run record "The electrical step and release 1.0"),
+and from 6fc3c09 those of run flow-834587d-k. It now holds those of run flow-324a865 (``--record`` runs at 9250857, run
+record "SRAM pin diodes and run flow-324a865").
 
 The RTL changed between place-1, place-2 and place-3. Place-3 and place-4
 have the same netlist and differ in the band and channel heights, and place-5

@@ -8,10 +8,11 @@ switch-element planes of the fabric on grant, with multicast by copy lists. It
 is a flat block in IHP SG13G2 with ten SRAMs, a 116.64 MHz core clock, full
 scan in four staggered shift groups, memory BIST and clock gating throughout.
 
-![Routed block of run flow-834587d-k](runs/flow_834587d.png)
+![Routed block of run flow-324a865](runs/flow_324a865.png)
 
 The picture is the routed block of the current RTL, the database of run
-flow-834587d-k after its timing ECO, written by `flow/route_image.py`: the
+flow-324a865 after its timing ECO and the diodes of its SRAM pins, written
+by `flow/route_image.py`: the
 ways facing channel A, the banks facing channel B, the copy list and the
 link memory facing the south band, and the signal layers Metal2 to
 TopMetal1. Release 1.0's is `runs/release_1.png`.
@@ -19,31 +20,32 @@ TopMetal1. Release 1.0's is `runs/release_1.png`.
 ## Targets
 
 The block is not signed off: the outline goal is open and on the pending
-list. The last column gives the current RTL (aa42940) with the current flow,
-the database of run flow-834587d-k: `make signoff NUM_CORES=8` of commit
-834587d from a clean clone, whose build folder held run flow-b73e52b's
-routed base flow. The base's inputs were unchanged, so the run began at the
-timing ECO, and it was stopped once it had written the hand-off views. Run
-flow-834587d, `make signoff NUM_CORES=8` of the same commit from a clean
-clone with an empty build folder, built the same base flow, ECO database
-and hand-off views (equal files but for their dates and timestamps) and was
-stopped there too. The LEF and Liberty of
-run flow-834587d-k and `runs/signoff.csv` from the `signoff` command's
-`--record` runs of both variants on its build are committed at 6fc3c09.
-The `--record` run of `ipp-func` gave SIGNOFF OPEN: 29 checks passed and
-only the outline goal is open (`record` not applicable in a `--record`
-run); the `ipp-shift` run passed its nine groups, the outline goal aside.
-Run flow-6fc3c09, `make signoff NUM_CORES=8` of 6fc3c09 from a clean clone
-on a copy of run flow-834587d-k's build folder, reran nothing before the
-sign-off, since no input of the flow, the ECO or the views had changed. Its
-verdict is SIGNOFF OPEN for `ipp-func`: 30 checks passed, `rebuilt` and
-`record` among them, and only the outline goal is open. Its `ipp-shift` run of power and IR passed
-(26.65 mW, 0.165% at worst), and every project script of `make signoff`
-passed: the four-state simulations, hold-buffer area, the chain check, the
-scan-shift simulation, the shift IR stand-in, the IR maps and the kit's
-density deck. It took 58 minutes at 8 threads.
-Run record "Run flow-a851793 and the upsize step", sections "Runs
-flow-834587d-k and flow-834587d" and "Run flow-6fc3c09", gives the runs.
+list, and the project's stricter antenna count (`make antenna-strict`)
+fails on one net. The last column gives the current RTL (aa42940) with the
+current flow, the database of run flow-324a865: `make eco-upsized
+NUM_CORES=8` from an empty build folder, on a clone of 16b64ed with the ECO
+recipe of 324a865, built the base flow and the ECO's rounds and upsize
+step, and `make signoff NUM_CORES=8` of 324a865 on a clean clone over that
+build folder ran the rest, from the diode step that gives every SRAM signal
+input and every cell input that an SRAM output drives a diode of its own
+(back-end document, "Timing ECO"). Its views are committed at 9250857, and
+`runs/signoff.csv` from the `signoff` command's `--record` runs of both
+variants on its build, run in clones of 9250857, at b824c29. Its own
+sign-off, before those views were committed, failed only `rebuilt` and
+`record` beside the open outline goal. The `--record` run of `ipp-func` gave
+SIGNOFF OPEN: 29 checks passed and only the outline goal is open (`record`
+not applicable in a `--record` run); the `ipp-shift` run passed its nine
+groups, the outline goal aside. The project's scripts of `make signoff`
+passed on it but for `make antenna-strict`, which marks one net at 200.3
+against 200 (design review V3). Run flow-b824c29, `make signoff
+NUM_CORES=8` of b824c29 from a clean clone over run flow-324a865's build
+folder, reran nothing before the sign-off, since no input of the flow, the
+ECO or the views had changed. Its verdict is SIGNOFF OPEN for `ipp-func`:
+30 checks passed, `rebuilt` and `record` among them, and only the outline
+goal is open. Its `ipp-shift` run of power and IR passed, and every
+project script passed but `make antenna-strict`, with the same one net at
+200.3, which ended the run with an error after 39 minutes.
+Run record "SRAM pin diodes and run flow-324a865" gives the runs.
 
 The third column gives release 1.0, the last database built by one `make
 signoff` from a clean clone and an empty build folder (commit 48341cd, the
@@ -53,26 +55,26 @@ the hand-off views, the `signoff` command and the project's own scripts) in
 both variants, `ipp-func` and `ipp-shift`: every check passes except the
 outline goal (run record "The electrical step and release 1.0").
 
-| Target | Specification | Release 1.0 | Commit, run | run flow-834587d-k (834587d; views and record at 6fc3c09, sign-off run flow-6fc3c09; RTL aa42940) |
+| Target | Specification | Release 1.0 | Commit, run | run flow-324a865 (324a865; views at 9250857, record at b824c29, sign-off run flow-b824c29; RTL aa42940) |
 |---|---|---|---|---|
-| Setup at slow with OCV, `func` | met | +0.087 ns (`u_axi_regs.counter[9]`); +1.918 ns at typical, +2.416 ns at fast | 48341cd, release 1.0 | +0.145 ns (`u_multicast.cl_addr_q[5]`); +2.109 ns at typical, +2.707 ns at fast |
-| Setup at slow, `shift` and `capture` | met | +0.239 ns; test-mode output budgets met | 48341cd, release 1.0 | +0.289 ns; test-mode output budgets met |
-| Hold at slow, typical and fast | met | met in every mode at every corner, worst +0.034 ns | 48341cd, release 1.0 | met in every mode at every corner, worst +0.048 ns |
-| Slew, capacitance and fanout | within the Liberty limits | none over at any corner; worst slew 0.573 ns against 0.595 at an SRAM input at slow, worst load 59.3 fF against 64 at an SRAM output | 48341cd, release 1.0 | none over at any corner; worst slew 0.559 ns against 0.595 at an SRAM input at slow, worst load 58.9 fF against 64 at an SRAM output |
+| Setup at slow with OCV, `func` | met | +0.087 ns (`u_axi_regs.counter[9]`); +1.918 ns at typical, +2.416 ns at fast | 48341cd, release 1.0 | +0.054 ns (`u_multicast.cl_addr_q[5]`); +2.115 ns at typical, +2.711 ns at fast |
+| Setup at slow, `shift` and `capture` | met | +0.239 ns; test-mode output budgets met | 48341cd, release 1.0 | +0.264 ns; test-mode output budgets met |
+| Hold at slow, typical and fast | met | met in every mode at every corner, worst +0.034 ns | 48341cd, release 1.0 | met in every mode at every corner, worst +0.041 ns |
+| Slew, capacitance and fanout | within the Liberty limits | none over at any corner; worst slew 0.573 ns against 0.595 at an SRAM input at slow, worst load 59.3 fF against 64 at an SRAM output | 48341cd, release 1.0 | none over at any corner; worst slew 0.589 ns against 0.595 at an SRAM input at slow, worst load 60.5 fF against 64 at an SRAM output |
 | Routing | Metal1 to TopMetal1, clean | no violation, no TopMetal2 shape | 48341cd, release 1.0 | no violation, no TopMetal2 shape |
-| DRC, LVS, antennas | clean | pass, pass, pass; the kit's stricter antenna count gives four nets at 200.9 to 208.9 against 200; the hand-off GDS of release 1.0 misses the kit's density rules, which the fill of 15fb4dc meets on the same database | 48341cd, release 1.0; eco-5 | pass, pass, pass; the kit's density deck passes on the hand-off GDS (`make density`); the stricter antenna count gives 44 markers at ratios 200.3 to 238.2 on the hand-off GDS of trial rc-1, equal to this run's but for its timestamps (open, design review V3) |
+| DRC, LVS, antennas | clean | pass, pass, pass; the kit's stricter antenna count gives four nets at 200.9 to 208.9 against 200; the hand-off GDS of release 1.0 misses the kit's density rules, which the fill of 15fb4dc meets on the same database | 48341cd, release 1.0; eco-5 | pass, pass, pass; the kit's density deck passes on the hand-off GDS (`make density`); every SRAM signal input and every cell input that an SRAM output drives has a diode of its own (`make check-diodes`, 3,238 pins); the stricter antenna count (`make antenna-strict`) fails with 10 markers on one net, `_09341_`, at 200.3 against 200 from Metal3 up, against 44 markers at ratios 200.3 to 238.2 before the diode step (open, design review V3) |
 | Clock-pin slew | 150 ps at typical (the command's) | 53 ps, no pin over | 48341cd, release 1.0 | 55 ps, no pin over |
-| Port skew | 0.5 ns in `func` (the command's), 3% of 40 ns in the test modes | 0.416 ns in `func` (core_clk), 0.405 ns in the test modes (`scan_clk2`) | 48341cd, release 1.0 | 0.419 ns in `func` (core_clk, an early register), 0.420 ns in the test modes (`scan_clk1`) |
+| Port skew | 0.5 ns in `func` (the command's), 3% of 40 ns in the test modes | 0.416 ns in `func` (core_clk), 0.405 ns in the test modes (`scan_clk2`) | 48341cd, release 1.0 | 0.421 ns in `func` (core_clk, an early register), 0.455 ns in the test modes (`scan_clk3`) |
 | Cells | about 32,000 (at most 64,000) | 18,720 synthesized, `RECYCLE_DEPTH` 64 | 48341cd, release 1.0 | 18,662 synthesized, `RECYCLE_DEPTH` 64 |
-| Standard-cell area | | 609,729 µm² after the ECO round | 48341cd, release 1.0 | 609,969 µm² after the ECO |
+| Standard-cell area | | 609,729 µm² after the ECO round | 48341cd, release 1.0 | 631,272 µm² after the ECO and its diodes |
 | Utilization at start | 56% | 44.0% (pending) | 48341cd, release 1.0 | release 1.0's floorplan, not measured again (pending) |
 | Outline | 1.6:1, at most 2,300,000 µm² (56%), fixed at RTL freeze | 2,016.00 by 1,260.00 µm, 2,540,160 µm² (pending); at the 56% outline of 1,915.20 by 1,195.74 µm no floorplan routes: the best, tm11, ends global routing with 485 of overflow | 48341cd, release 1.0; 47be6bc, tm11 | as release 1.0 (pending) |
 | Receive rate | at most 13.25 line clocks per cell | 13.25 | 48341cd, release 1.0 | 13.25 |
 | Transmit rate | at most 18 core cycles per cell | 18.00 | 48341cd, release 1.0 | 18.00 |
 | Scan chains | eight, two per group, lengths within 2% | 636 to 639 flops (0.47%), groups of 1,274 and 1,275, five lockup latches, one idle register per SRAM off the chains; the chain check and the scan-shift simulation pass on the final database | 48341cd, release 1.0 | 637 to 639 flops (0.31%), groups of 1,275 and 1,276, seven lockup latches, one idle register per SRAM off the chains; the chain check and the scan-shift simulation pass on the final database |
-| Hold buffers | under 8% of standard-cell area | 3.35% (20,412 µm²), 0.05% on SRAM inputs | 48341cd, release 1.0 | 2.82% (17,179 µm²), 0.02% on SRAM inputs |
-| Static IR drop, `func` | 2% at 1.25 times peak (1.6% at peak) | VDD 0.225% (2.70 mV), VSS 0.226% (2.71 mV) at 26.25 mW over the workload's full-rate window (20 to 48 µs); maps `runs/ir/ir_func_*.png` | 48341cd, release 1.0 | VDD 0.261% (3.13 mV), VSS 0.301% (3.61 mV) at 26.06 mW over the same window; maps `runs/ir/flow_834587d_k_func_*.png` |
-| Static IR drop, `shift` | 2% at 1.25 times peak (1.6% at peak) | VDD 0.180% (2.16 mV), VSS 0.170% (2.04 mV) at 27.09 mW over the random-pattern part of `test=shift` (161 to 323 µs); maps `runs/ir/ir_shift_*.png` | 48341cd, release 1.0 | VDD 0.164% (1.97 mV), VSS 0.165% (1.98 mV) at 26.65 mW over the same window; maps `runs/ir/flow_834587d_k_shift_*.png` |
+| Hold buffers | under 8% of standard-cell area | 3.35% (20,412 µm²), 0.05% on SRAM inputs | 48341cd, release 1.0 | 2.72% (17,179 µm²), 0.01% on SRAM inputs |
+| Static IR drop, `func` | 2% at 1.25 times peak (1.6% at peak) | VDD 0.225% (2.70 mV), VSS 0.226% (2.71 mV) at 26.25 mW over the workload's full-rate window (20 to 48 µs); maps `runs/ir/ir_func_*.png` | 48341cd, release 1.0 | VDD 0.262% (3.15 mV), VSS 0.303% (3.63 mV) at 26.19 mW over the same window; maps `runs/ir/flow_324a865_func_*.png` |
+| Static IR drop, `shift` | 2% at 1.25 times peak (1.6% at peak) | VDD 0.180% (2.16 mV), VSS 0.170% (2.04 mV) at 27.09 mW over the random-pattern part of `test=shift` (161 to 323 µs); maps `runs/ir/ir_shift_*.png` | 48341cd, release 1.0 | VDD 0.165% (1.98 mV), VSS 0.165% (1.98 mV) at 26.87 mW over the same window; maps `runs/ir/flow_324a865_shift_*.png` |
 | Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches (451 of 452: an AXI write accepted while the core is not running) | 48341cd, release 1.0 | 100% of lines, 99.8% of branches (448 of 449, an AXI write accepted while the core is not running) |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (survivors 13 and 24 shown equivalent in the design review), 20 of 20 | 48341cd, release 1.0 | 28 of 30 (survivors 13 and 23, shown equivalent in the design review), 20 of 20 |
 | Gate-level simulation | the command's items | 22 of 22 | 48341cd, release 1.0 | 24 of 24 |
@@ -150,7 +152,7 @@ by the same command, and at commit 48341cd the committed LEF and Liberty
 under `views/` equalled the built ones (the sign-off's `rebuilt`). `make
 try-views` placed and timed release 1.0's views in a small chip top at both
 corners (run record "Hand-off views tried in a chip top"), and the committed
-views of run flow-834587d-k as well (integration notes, "Hand-off views").
+views of run flow-324a865 as well (integration notes, "Hand-off views").
 The integration notes are `doc/integration.rst`.
 
 Two checks outside the command were run on the same database (trial eco-5,
@@ -201,12 +203,20 @@ it in these points:
   own (back-end document, "Timing ECO"). Every step of the ECO runs inside
   `make signoff` (`flow/eco.tcl`); the current layout needs no ECO script
   or metal patch outside the flow.
+- After the ECO's rounds, a diode step gives every signal input of an SRAM
+  and every cell input that an SRAM output drives a `sg13g2_antennanp` of
+  its own within 100 µm, routes those nets again, reruns the electrical fix
+  on the sign-off's extraction and adds a diode where a buffer made a new
+  net (`flow/antenna_diodes.tcl`; design review V3). `make signoff` checks
+  the diodes (`make check-diodes`) and runs the stricter antenna count on
+  the hand-off GDS (`make antenna-strict`).
 
 The runs that led to these changes, and the runs of the current RTL that
 stopped before a verdict, are recorded in `runs/` ("Stalled cells,
 multicast counts and run flow-b352dcd", "Port registers, gated roots and
 run flow-dabb245", "Rerouted nets and the ECO round" and "Run flow-a851793
-and the upsize step").
+and the upsize step"), and the diode step in "SRAM pin diodes and run
+flow-324a865".
 
 ## Tools
 
@@ -221,14 +231,17 @@ and the IHP SG13G2 PDK (`$PDK_ROOT/ihp-sg13g2`). `make model` also needs rumur
 
 `make ci` runs the lint, the unit tests, `signoff run signoff/ipp.toml --only
 lock,design,bench,coverage,mutants`, the flow through global placement with
-its placement and floorplan checks, the scan chain check and `signoff run
---early` on the placed database. `make signoff` rebuilds everything to GDS,
-runs the timing ECO and the hand-off views, and runs the whole sign-off
-with the project's own scripts on the ECO's database. From an empty build
-folder at 8 threads it takes about five and a half hours: 5 h 28 min for
-run flow-a851793, whose ECO is the present one without the upsize step;
-run flow-834587d reached the end of its ECO in 4 h 11 min while other runs
-shared the machine. A stage is rebuilt only when the content of its inputs
+its placement and floorplan checks, the scan chain check, `signoff run
+--early` on the placed database, and the diode check on that database,
+which must fail there since it has no diodes yet. `make signoff` rebuilds
+everything to GDS, runs the timing ECO with its diode step and the hand-off
+views, and runs the whole sign-off with the project's own scripts on the
+ECO's database, the stricter antenna count last; at present that count
+fails on one net, so `make signoff` ends with an error after everything
+else has run (design review V3). Run flow-324a865 took 1 h 35 min for the
+base flow and the ECO's rounds from an empty build folder and 1 h 34 min
+for the rest, at 8 threads on this machine; run flow-a851793 took 5 h 28
+min from an empty build folder on an earlier machine. A stage is rebuilt only when the content of its inputs
 changes, so a clean clone over a kept build folder reruns only what
 changed. `make tb TB_DEPTH=16` runs the top-level bench at a recycling
 depth of 16 instead of the default 64.
